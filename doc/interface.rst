@@ -183,9 +183,11 @@ Switchover
 
 A ring write of 1 to ``CONTROL.ARM`` of the top node arms a switchover. If
 the write is executed in period j, the switchover takes effect at the
-boundary B = j + 2: period B − 1 = j + 1 is a whole period of notice, and
-grants in period B and later use the new page. The top's ``STATUS.PAGE``
-changes at the start of B.
+boundary B = j + 3, and grants in period B and later use the new page. The
+slices are told from the start of period B − 2 = j + 1, because the
+placement of cells for the first slots of period B − 1 ends in the last
+cycles of period B − 2 (slot 0 closes at port cycle 508 of the period
+before its own). The top's ``STATUS.PAGE`` changes at the start of B.
 
 During period B − 1 an ingress slice places a cell by the new page when the
 slot that it would fill by the old page has no grant left in B − 1 (the old
@@ -262,7 +264,13 @@ Registers
 ---------
 
 Every register is 16 bits. Writes to read-only registers are executed and
-change nothing. Counters are 16 bits, wrap, and take the written value.
+change nothing. Counters are 16 bits, wrap, and take the written value. A
+ring write to a counter in the same cycle as an event that counts there
+wins, and that event is not counted.
+
+After a core reset page 0 is the active page, so it cannot be written: the
+first configuration goes into page 1, which a switchover then makes
+active.
 
 Every node:
 
