@@ -155,7 +155,8 @@ frame boundary is accepted silently; a pulse off the boundary sets the
 sticky ``FRAME_ERROR`` status bit, increments ``FRAME_ERRORS`` and is
 otherwise ignored, so traffic timing never jumps. A missing pulse is not an
 error. Until the timebase has started, ingress beats are ignored and the
-egress is idle.
+egress is idle. Period 0 brings the partitions into step, so a client
+sends its first beat in period 1 and the first cells leave in period 2.
 
 Calendars and the crossbar
 --------------------------
@@ -168,13 +169,15 @@ an empty slot), and the crossbar delivers it to the output port. An output
 that no input sends to in a slot receives an empty slot.
 
 Where two inputs name the same output in one slot, the lower-numbered input
-is delivered and the other's cell is dropped and counted in
-``COLLISIONS`` of the output. A calendar entry with a parity error grants
+is delivered and the other's cell is dropped. The winner is chosen from the
+calendars alone, and each losing cell that is valid and carries the right
+page is counted in ``COLLISIONS`` of the output. A calendar entry with a parity error grants
 nothing and is counted in the fabric's ``PARITY_ERRORS``.
 
 A cell carries the page by which it was placed. The fabric compares it with
 the page of the period in which the cell is sent; a mismatch drops the cell
-and counts ``PAGE_ERRORS`` of its input. The fabric stamps the period's page
+and counts ``PAGE_ERRORS`` of its input, whether or not the cell would
+have won its output. The fabric stamps the period's page
 on every slot that it delivers, cell or empty, and the egress picks the
 slot tag's half by that page.
 
@@ -183,11 +186,11 @@ Switchover
 
 A ring write of 1 to ``CONTROL.ARM`` of the top node arms a switchover. If
 the write is executed in period j, the switchover takes effect at the
-boundary B = j + 3, and grants in period B and later use the new page. The
-slices are told from the start of period B − 2 = j + 1, because the
-placement of cells for the first slots of period B − 1 ends in the last
-cycles of period B − 2 (slot 0 closes at port cycle 508 of the period
-before its own). The top's ``STATUS.PAGE`` changes at the start of B.
+boundary B = j + 2: period B − 1 = j + 1 is a whole period of notice, and
+grants in period B and later use the new page. The top's ``STATUS.PAGE``
+changes at the start of B. Note that cells whose last beat comes in the
+last cycles of period B − 2 (slots 0 and 1 of B − 1 close at port cycles
+508 and 510 of B − 2) are placed in B − 1, when the notice is known.
 
 During period B − 1 an ingress slice places a cell by the new page when the
 slot that it would fill by the old page has no grant left in B − 1 (the old
@@ -198,10 +201,13 @@ dropped and counted as an overrun of its context.
 
 The switchover is *pending* from the arm until port cycle 32 of period
 B + 1, by which time the last cell of period B − 1 has left the egress.
-While it is pending, a new arm, and every ring write to a slot map, slot
-tag, calendar or context pointer, get the retry status. Outside a
-switchover, writes to the active page get retry and writes to the shadow
-page are executed.
+While it is pending a new arm gets the retry status. From port cycle 4 of
+period B − 1 to port cycle 31 of period B + 1 every ring write to a slot
+map, slot tag, calendar or context pointer gets the retry status, whichever
+page it names. Outside that window, writes to the active page get retry and
+writes to the shadow page are executed; a write to the shadow page between
+the arm and period B − 1 is executed, since that page is not yet in use.
+An arm before the timebase has started gets the retry status.
 
 A switchover is hitless when both of these hold:
 

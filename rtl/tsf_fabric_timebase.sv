@@ -26,7 +26,6 @@ module tsf_fabric_timebase (
   logic       page_next;
   logic       last_page;
   logic [1:0] boundaries;
-  logic       warned;
 
   // Pin registers
   always_ff @(posedge clk) begin
@@ -62,18 +61,8 @@ module tsf_fabric_timebase (
     page_next = page;
     if (sync_q) begin
       page_next = page_q;
-    end else if (started && cycle_next == 9'd0 && switch_q && warned) begin
+    end else if (started && cycle_next == 9'd0 && switch_q) begin
       page_next = ~page;
-    end
-  end
-
-  // tb_switch spans B - 2 and B - 1, so the page flips at the second boundary
-  // that it spans.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      warned <= 1'b0;
-    end else if (started && cycle_next == 9'd0) begin
-      warned <= switch_q && !warned;
     end
   end
 
@@ -105,7 +94,7 @@ module tsf_fabric_timebase (
       boundaries <= '0;
     end else if (pending && cycle_next == 9'd0) begin
       boundaries <= boundaries + 2'd1;
-    end else if (pending && boundaries == 2'd3 && cycle_next == 9'd32) begin
+    end else if (pending && boundaries == 2'd2 && cycle_next == 9'd32) begin
       pending <= 1'b0;
     end
   end

@@ -58,7 +58,6 @@ module tsf_slice
   logic [8:0]  port_cycle;
   logic        started;
   logic        page;
-  logic        switch_warn;
   logic        switch_next;
   logic [1:0]  page_locked;
 
@@ -114,7 +113,6 @@ module tsf_slice
     .port_cycle  (port_cycle),
     .started     (started),
     .page        (page),
-    .switch_warn (switch_warn),
     .switch_next (switch_next),
     .page_locked (page_locked)
   );

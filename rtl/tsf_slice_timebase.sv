@@ -1,9 +1,8 @@
 // Port-cycle counter and page state of a slice. The tb_* inputs come from the
 // pin registers, so tb_sync is seen here in port cycle 4 and the counter is
-// loaded with 5 for the next cycle. tb_switch spans periods B-2 and B-1; the
-// page flips at port cycle 0 of the switchover boundary B and is checked
-// against tb_page at every tb_sync, and both pages stay locked for ring
-// writes from the notice until port cycle 32 of period B+1.
+// loaded with 5 for the next cycle. The page flips at port cycle 0 of the
+// switchover boundary B and is checked against tb_page at every tb_sync, and
+// both pages stay locked for ring writes until port cycle 32 of period B+1.
 module tsf_slice_timebase (
   input  logic       clk,
   input  logic       rst,
@@ -13,7 +12,6 @@ module tsf_slice_timebase (
   output logic [8:0] port_cycle,
   output logic       started,
   output logic       page,
-  output logic       switch_warn,
   output logic       switch_next,
   output logic [1:0] page_locked
 );
@@ -22,9 +20,8 @@ module tsf_slice_timebase (
   localparam logic [8:0] LAST_CYCLE = 9'd511;
   localparam logic [8:0] DRAIN_END_CYCLE = 9'd31;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     SWITCH_IDLE,
-    SWITCH_WARN,
     SWITCH_NOTICE,
     SWITCH_FIRST,
     SWITCH_DRAIN
@@ -59,8 +56,8 @@ module tsf_slice_timebase (
   assign period_end = started && (port_cycle == LAST_CYCLE);
 
   // Switchover sequence
-  // WARN is period B-2 from port cycle 5, NOTICE is period B-1, FIRST is
-  // period B, DRAIN is period B+1 up to port cycle 31.
+  // NOTICE is period B-1 from port cycle 5, FIRST is period B, DRAIN is
+  // period B+1 up to port cycle 31.
   assign notice_seen = started && tb_switch;
 
   always_ff @(posedge clk) begin
@@ -70,11 +67,6 @@ module tsf_slice_timebase (
       case (switch_state)
         SWITCH_IDLE: begin
           if (notice_seen) begin
-            switch_state <= SWITCH_WARN;
-          end
-        end
-        SWITCH_WARN: begin
-          if (period_end) begin
             switch_state <= SWITCH_NOTICE;
           end
         end
@@ -109,10 +101,9 @@ module tsf_slice_timebase (
   end
 
   // Notice and locks
-  // In port cycle 4 of period B-2 the state is still IDLE, so the
+  // In port cycle 4 of period B-1 the state is still IDLE, so the
   // registered tb_switch is used directly for that one cycle.
-  assign switch_warn = (switch_state == SWITCH_WARN) || ((switch_state == SWITCH_IDLE) && notice_seen);
-  assign switch_next = switch_state == SWITCH_NOTICE;
+  assign switch_next = (switch_state == SWITCH_NOTICE) || ((switch_state == SWITCH_IDLE) && notice_seen);
   assign pending = (switch_state != SWITCH_IDLE) || notice_seen;
 
   assign page_locked[0] = pending || !page;

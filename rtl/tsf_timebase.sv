@@ -35,7 +35,6 @@ module tsf_timebase
   typedef enum logic [2:0] {
     SWITCH_IDLE,
     SWITCH_ARMED,
-    SWITCH_WARNED,
     SWITCH_NOTICE,
     SWITCH_FLIPPED,
     SWITCH_DRAIN
@@ -130,9 +129,8 @@ module tsf_timebase
   end
 
   // Switchover
-  // An arm in period j makes B = j + 3. The partitions hear of it from the
-  // start of B - 2, because the slices close slot 0 of B - 1 in the last
-  // cycles of B - 2. An arm in the last cycle of j goes straight to WARNED.
+  // An arm in period j makes B = j + 2. An arm that executes in the last
+  // cycle of j goes straight to the notice state at that boundary.
   always_ff @(posedge clk) begin
     if (rst) begin
       switch_state <= SWITCH_IDLE;
@@ -141,15 +139,10 @@ module tsf_timebase
       case (switch_state)
         SWITCH_IDLE: begin
           if (arm) begin
-            switch_state <= boundary ? SWITCH_WARNED : SWITCH_ARMED;
+            switch_state <= boundary ? SWITCH_NOTICE : SWITCH_ARMED;
           end
         end
         SWITCH_ARMED: begin
-          if (boundary) begin
-            switch_state <= SWITCH_WARNED;
-          end
-        end
-        SWITCH_WARNED: begin
           if (boundary) begin
             switch_state <= SWITCH_NOTICE;
           end
@@ -189,7 +182,7 @@ module tsf_timebase
       tb_sync <= started_next && cycle_next == 9'd3;
       if (started_next && cycle_next == 9'd3) begin
         tb_page <= page;
-        tb_switch <= (switch_state == SWITCH_WARNED) || (switch_state == SWITCH_NOTICE);
+        tb_switch <= switch_state == SWITCH_NOTICE;
       end
     end
   end
