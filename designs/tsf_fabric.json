@@ -79,7 +79,8 @@
       "+test=reset_ring",
       "+test=idle",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/tsf_model.py",

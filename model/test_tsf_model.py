@@ -1,0 +1,281 @@
+"""Unit tests of the reference model and the vector generator."""
+
+import sys
+import tomllib
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import gen_vectors as g  # noqa: E402
+import tsf_model as m  # noqa: E402
+
+T0 = 600
+
+
+def started(until=T0 + 10):
+    block = m.Block()
+    block.release_reset(40)
+    block.frame_ref(T0)
+    block.run(until)
+    return block
+
+
+def assign(block, port, ctx, slots, out, tag=None, page=1):
+    """Write one context's slots into a page, as the ring would."""
+    now = block.now
+    node = m.slice_node(port)
+    for index, slot in enumerate(slots):
+        following = slots[(index + 1) % len(slots)]
+        assert block.write(now, m.NODE_FABRIC, m.calendar_address(port, page, slot), 0x8000 | out) == m.ST_DONE
+        assert block.write(now, node, m.slot_map_address(page, slot), 0x8000 | (ctx << 8) | following) == m.ST_DONE
+        if tag is not None:
+            assert block.write(now, m.slice_node(out), m.slot_tag_address(page, slot), 0x8000 | (tag << 8)) == m.ST_DONE
+    assert block.write(now, node, m.context_address(ctx, f"POINTER{page}"), 0x8000 | slots[0]) == m.ST_DONE
+
+
+def arm(block):
+    return block.write(block.now, m.NODE_TOP, m.TOP_CONTROL, 1)
+
+
+def switched(port=0, ctx=3, slots=(10,), out=2, tag=7, more=(), calendar=()):
+    """A block with contexts on page 1, active from period 2."""
+    block = started()
+    assign(block, port, ctx, list(slots), out, tag)
+    for extra in more:
+        assign(block, *extra)
+    for in_port, slot, out_port in calendar:
+        block.write(block.now, m.NODE_FABRIC, m.calendar_address(in_port, 1, slot), 0x8000 | out_port)
+    assert arm(block) == m.ST_DONE
+    block.run(T0 + 4 * m.PERIOD)
+    return block
+
+
+def underruns_across(block, time, ctx=3, port=0):
+    """Underruns counted in the slot closings up to time."""
+    block.run(time)
+    return block.counter(port, "UNDERRUNS", ctx)
+
+
+def cell(block, time, port, ctx, seq):
+    block.beat(time - 1, port, True, ctx, seq)
+    block.beat(time, port, False, ctx, seq)
+
+
+def test_arm_takes_effect_two_periods_later():
+    block = switched()
+    assert block.page == 1
+    assert block.notes == [f"switchover armed at {T0 + 10} (period 0), boundary 2"]
+
+
+def test_egress_timing_and_tag():
+    block = switched()
+    period, slot = 4, 10
+    cell(block, m.close_time(T0, period, slot), 0, 3, 5)
+    block.run(T0 + 7 * m.PERIOD)
+    assert [(e.time, e.port, e.ctx, e.cell.seq) for e in block.egress] == \
+        [(T0 + (period + 1) * m.PERIOD + 2 * slot + m.EGRESS_OFFSET, 2, 7, 5)]
+    assert block.counter(0, "INGRESS_CELLS", 3) == 1
+    assert block.counter(2, "EGRESS_CELLS", 7) == 1
+
+
+def test_cell_one_cycle_late_waits_a_period():
+    block = switched()
+    before = underruns_across(block, m.close_time(T0, 4, 10) - 10)
+    cell(block, m.close_time(T0, 4, 10) + 1, 0, 3, 5)
+    assert underruns_across(block, m.close_time(T0, 4, 10) + 20) == before + 1
+    assert underruns_across(block, m.close_time(T0, 5, 10) + 1) == before + 1
+    block.run(T0 + 7 * m.PERIOD)
+    assert block.egress[0].time == m.egress_time(T0, 5, 10)
+
+
+def test_missed_closing_moves_pointer_and_keeps_order():
+    block = switched(slots=(10, 200))
+    before = underruns_across(block, m.close_time(T0, 4, 10) - 10)
+    cell(block, m.close_time(T0, 4, 10) + 1, 0, 3, 0)
+    cell(block, m.close_time(T0, 4, 200) - 20, 0, 3, 1)
+    assert underruns_across(block, m.close_time(T0, 5, 10) + 1) == before + 1
+    block.run(T0 + 8 * m.PERIOD)
+    sent = [(e.cell.seq, e.time) for e in block.egress]
+    assert sent == [(0, m.egress_time(T0, 4, 200)), (1, m.egress_time(T0, 5, 10))]
+
+
+def test_second_cell_in_one_window_overruns():
+    block = switched()
+    cell(block, T0 + 4 * m.PERIOD - 100, 0, 3, 0)
+    cell(block, T0 + 4 * m.PERIOD - 50, 0, 3, 1)
+    block.run(T0 + 7 * m.PERIOD)
+    assert [e.cell.seq for e in block.egress] == [0]
+    assert block.counter(0, "OVERRUNS", 3) == 1
+
+
+def test_bus_rules():
+    block = switched()
+    start = T0 + 4 * m.PERIOD + 100
+    block.beat(start, 0, True, 1, 0)
+    block.beat(start + 1, 0, True, 2, 0)
+    block.beat(start + 2, 0, False, 1, 0)
+    block.beat(start + 3, 0, False, 2, 0)
+    block.beat(start + 10, 0, False, 4, 0)
+    block.beat(start + 20, 0, True, 5, 0)
+    block.beat(start + 21, 0, True, 5, 1)
+    block.beat(start + 30, 0, True, 48, 0)
+    block.run(start + 40)
+    assert block.counter(0, "BUS_ERRORS") == 3
+    assert block.counter(0, "CONTEXT_ERRORS") == 1
+    assert block.slices[0].staged[2] is None
+    assert block.slices[0].staged[5] == 1
+
+
+def test_beats_before_traffic_is_allowed_are_ignored():
+    block = m.Block()
+    block.release_reset(40)
+    block.beat(100, 0, False, 1, 0)
+    block.frame_ref(T0)
+    block.beat(T0 + 10, 0, False, 1, 0)
+    block.beat(T0 + m.PERIOD, 0, False, 1, 0)
+    block.run(T0 + m.PERIOD + 10)
+    assert block.counter(0, "BUS_ERRORS") == 1
+
+
+def test_collision_keeps_lower_input():
+    block = started()
+    assign(block, 1, 5, [90], 2, tag=5)
+    assign(block, 3, 6, [90], 2)
+    arm(block)
+    block.run(T0 + 4 * m.PERIOD)
+    cell(block, m.close_time(T0, 4, 90) - 10, 1, 5, 0)
+    cell(block, m.close_time(T0, 4, 90) - 20, 3, 6, 0)
+    block.run(T0 + 7 * m.PERIOD)
+    assert [(e.port, e.cell.port) for e in block.egress] == [(2, 1)]
+    assert block.fabric_counters[m.FABRIC_COLLISIONS + 2] == 1
+
+
+def test_unassigned_tag_and_empty_slot():
+    block = started()
+    assign(block, 2, 6, [77], 3)
+    assign(block, 1, 8, [170], 1, tag=8)
+    arm(block)
+    block.run(T0 + 4 * m.PERIOD)
+    cell(block, m.close_time(T0, 4, 77) - 10, 2, 6, 0)
+    block.run(T0 + 6 * m.PERIOD)
+    assert block.egress == []
+    assert block.counter(3, "UNASSIGNED") == 1
+    assert block.counter(1, "EMPTY_SLOTS", 8) == 3
+
+
+def test_writes_refused_while_pending_and_on_the_active_page():
+    block = switched()
+    address = m.slot_map_address(1, 40)
+    assert block.write(block.now, 4, address, 0x8128) == m.ST_RETRY
+    assert block.write(block.now, 4, m.slot_map_address(0, 40), 0x8128) == m.ST_DONE
+    assert arm(block) == m.ST_DONE
+    assert arm(block) == m.ST_RETRY
+    assert block.write(block.now, 4, m.slot_map_address(0, 41), 0x8129) == m.ST_RETRY
+    assert block.switch.boundary == 6
+    block.run(T0 + 7 * m.PERIOD + m.PENDING_TAIL - 1)
+    assert block.write(block.now, 4, m.slot_map_address(1, 41), 0x8129) == m.ST_RETRY
+    block.run(T0 + 7 * m.PERIOD + m.PENDING_TAIL)
+    assert block.write(block.now, 4, m.slot_map_address(1, 41), 0x8129) == m.ST_DONE
+    assert block.write(block.now, 4, m.slot_map_address(0, 41), 0x8129) == m.ST_RETRY
+
+
+def test_swap_without_unassigned_step_drops_the_early_cell():
+    block = switched(ctx=3, slots=(40,), out=1, tag=3, more=[(0, 7, [200], 2, 7)])
+    assign(block, 0, 3, [200], 2, tag=3, page=0)
+    assign(block, 0, 7, [40], 1, tag=7, page=0)
+    assert arm(block) == m.ST_DONE
+    boundary = block.switch.boundary
+    early = T0 + (boundary - 1) * m.PERIOD + 100
+    cell(block, early, 0, 3, 0)
+    cell(block, early + 200, 0, 7, 0)
+    block.run(T0 + (boundary + 2) * m.PERIOD)
+    assert block.counter(0, "OVERRUNS", 3) == 1
+    assert [(e.cell.ctx, e.time) for e in block.egress] == [(7, m.egress_time(T0, boundary - 1, 200))]
+
+
+def test_swap_with_an_unassigned_step_lets_the_early_cell_wait():
+    block = switched(ctx=3, slots=(40,), out=1, tag=3)
+    assign(block, 0, 3, [200], 2, tag=3, page=0)
+    arm(block)
+    boundary = block.switch.boundary
+    cell(block, T0 + (boundary - 1) * m.PERIOD + 100, 0, 3, 0)
+    block.run(T0 + (boundary + 2) * m.PERIOD)
+    assert block.counter(0, "OVERRUNS", 3) == 0
+    assert [e.time for e in block.egress] == [m.egress_time(T0, boundary, 200)]
+
+
+def test_page_error_from_a_calendar_entry_with_no_owner():
+    block = switched(ctx=12, slots=(30,), out=2, tag=12, calendar=[(0, 60, 3)])
+    assign(block, 0, 12, [60], 3, tag=12, page=0)
+    arm(block)
+    boundary = block.switch.boundary
+    cell(block, T0 + (boundary - 1) * m.PERIOD + 80, 0, 12, 0)
+    block.run(T0 + (boundary + 2) * m.PERIOD)
+    assert block.egress == []
+    assert block.fabric_counters[m.FABRIC_PAGE_ERRORS] == 1
+
+
+def test_frame_reference():
+    block = m.Block()
+    block.release_reset(40)
+    block.frame_ref(300)
+    block.frame_ref(T0)
+    block.frame_ref(T0 + 77)
+    block.frame_ref(T0 + m.FRAME)
+    block.run(T0 + m.FRAME + 10)
+    assert block.t0 == T0
+    assert block.read(0, m.TOP_FRAME_ERRORS) == 1
+    assert block.read(0, m.REG_STATUS) & 0x9 == 0x9
+    block.write(block.now, 0, m.TOP_CONTROL, 2)
+    assert block.read(0, m.REG_STATUS) & 0x8 == 0
+
+
+def test_counters_wrap_and_take_written_values():
+    block = switched()
+    block.write(block.now, 4, m.context_address(3, "INGRESS_CELLS"), 0xFFFF)
+    cell(block, m.close_time(T0, 4, 10) - 5, 0, 3, 0)
+    block.run(T0 + 5 * m.PERIOD)
+    assert block.counter(0, "INGRESS_CELLS", 3) == 0
+
+
+def test_core_reset_clears_state_and_stops_the_timebase():
+    block = switched()
+    block.assert_reset(block.now + 1)
+    block.release_reset(block.now + 50)
+    block.run(block.now + 60)
+    assert block.t0 is None
+    assert block.read(4, m.slot_map_address(1, 10)) == 0
+    assert block.read(0, m.REG_STATUS) == 0
+
+
+def test_flit_layout():
+    request = m.Request(m.OP_WRITE, 5, 0x1234, 0xBEEF, tag=9)
+    assert request.flit(m.ST_ACCEPTED) == (1 << 46) | (1 << 44) | (5 << 40) | (9 << 36) | (0x1234 << 16) | 0xBEEF
+
+
+def test_clock_model_matches_bench():
+    assert g.posedge_ps(0) == 477
+    assert g.cycle_seen(g.posedge_ps(10)) == 9
+    assert g.cycle_seen(g.posedge_ps(10) + 1) == 10
+    for cycle in (0, 1000, 77777):
+        ring = g.first_ring_cycle(cycle)
+        assert g.cycle_seen(g.ring_negedge_ps(ring)) >= cycle > g.cycle_seen(g.ring_negedge_ps(ring - 1))
+
+
+@pytest.mark.parametrize("case", sorted(p.stem for p in g.CASES.glob("*.toml") if p.stem != "workload"))
+def test_scenario_builds(case):
+    path = g.CASES / f"{case}.toml"
+    builder = g.Builder(case, tomllib.loads(path.read_text()))
+    model = builder.build()
+    assert builder.scenario.end > 0
+    assert all(op.request.window for op in builder.scenario.ops)
+    assert model.egress or case in ("idle", "reset_core") or not builder.scenario.beats
+
+
+def test_delivery_claim_is_checked():
+    text = tomllib.loads((g.CASES / "traffic.toml").read_text())
+    text["client"][0]["extra"] = ["7:300"]
+    with pytest.raises(g.ScenarioError, match="overrun|lost"):
+        g.Builder("traffic", text).build()
