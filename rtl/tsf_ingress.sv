@@ -97,10 +97,10 @@ module tsf_ingress
   logic [CTX_BITS-1:0]  count_ctx;
 
   // Coarse clock gate
-  // Client beats and grants also open the gate, and it stays open for 1024
+  // Client beats also open the gate, and it stays open for 1024
   // cycles after its last reason. Every cell has then left, so no stale step
   // runs when it opens again.
-  assign gate_request = assigned || config_busy || rst || walk_busy || scan_mode || ing_valid || grant_valid;
+  assign gate_request = assigned || config_busy || rst || walk_busy || scan_mode || ing_valid;
 
   always_ff @(posedge clk) begin
     if (gate_request) begin

@@ -1,7 +1,7 @@
 package tsf_pkg;
 
   // Sizing
-  parameter int CONTEXTS = 48;
+  parameter int CONTEXTS = 32;
   parameter int CTX_BITS = 6;
   parameter int SLOTS = 256;
   parameter int SLOT_BITS = 8;
