@@ -120,7 +120,7 @@ def test_bus_rules():
     block.beat(start + 10, 0, False, 4, 0)
     block.beat(start + 20, 0, True, 5, 0)
     block.beat(start + 21, 0, True, 5, 1)
-    block.beat(start + 30, 0, True, 48, 0)
+    block.beat(start + 30, 0, True, m.CONTEXTS, 0)
     block.run(start + 40)
     assert block.counter(0, "BUS_ERRORS") == 3
     assert block.counter(0, "CONTEXT_ERRORS") == 1
@@ -165,15 +165,19 @@ def test_unassigned_tag_and_empty_slot():
     assert block.counter(1, "EMPTY_SLOTS", 8) == 3
 
 
-def test_writes_refused_while_pending_and_on_the_active_page():
+def test_writes_refused_from_period_b_minus_1_and_on_the_active_page():
     block = switched()
     address = m.slot_map_address(1, 40)
     assert block.write(block.now, 4, address, 0x8128) == m.ST_RETRY
     assert block.write(block.now, 4, m.slot_map_address(0, 40), 0x8128) == m.ST_DONE
     assert arm(block) == m.ST_DONE
     assert arm(block) == m.ST_RETRY
-    assert block.write(block.now, 4, m.slot_map_address(0, 41), 0x8129) == m.ST_RETRY
     assert block.switch.boundary == 6
+    assert block.write(block.now, 4, m.slot_map_address(0, 41), 0x8129) == m.ST_DONE
+    block.run(T0 + 5 * m.PERIOD + m.LOCK_CYCLE - 1)
+    assert block.write(block.now, 4, m.slot_map_address(0, 42), 0x812a) == m.ST_DONE
+    block.run(T0 + 5 * m.PERIOD + m.LOCK_CYCLE)
+    assert block.write(block.now, 4, m.slot_map_address(0, 42), 0x812a) == m.ST_RETRY
     block.run(T0 + 7 * m.PERIOD + m.PENDING_TAIL - 1)
     assert block.write(block.now, 4, m.slot_map_address(1, 41), 0x8129) == m.ST_RETRY
     block.run(T0 + 7 * m.PERIOD + m.PENDING_TAIL)

@@ -1,11 +1,24 @@
 """Slot-level reference model of Neepawa-TSF, as seen at its ports and ring registers."""
 
 import heapq
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
+
+
+def _package_contexts():
+    """CONTEXTS as the RTL package sets it, so the model and the design never disagree."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "tsf_pkg.sv"
+    found = re.search(r"parameter\s+int\s+CONTEXTS\s*=\s*(\d+)\s*;", package.read_text())
+    if not found:
+        raise RuntimeError(f"no CONTEXTS in {package}")
+    return int(found.group(1))
+
 
 PERIOD = 512
 SLOTS = 256
-CONTEXTS = 48
+
+CONTEXTS = _package_contexts()
 PORTS = 4
 FRAME = 256 * PERIOD
 CLOSE_LEAD = 4
