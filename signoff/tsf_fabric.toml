@@ -26,3 +26,119 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# Port budgets, derived in the specification (Timing budgets)
+[[timing.port]]
+name = "in*"
+modes = ["func"]
+input_ns = [0.0, 0.6385]
+
+[[timing.port]]
+name = "tb_*"
+modes = ["func"]
+input_ns = [0.0, 0.6385]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.6385]
+
+[[timing.port]]
+name = "out*"
+modes = ["func"]
+output_ns = [0.0, 0.6385]
+
+[[timing.port]]
+name = "grant*"
+modes = ["func"]
+output_ns = [0.0, 0.6385]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["func"]
+input_ns = [0.0, 6.971]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+input_ns = [0.0, 6.971]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["func"]
+output_ns = [0.0, 6.971]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5245]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.5245]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.5245]
+
+[[timing.port]]
+name = "in*"
+modes = ["shift"]
+input_ns = [0.0, 6.971]
+
+[[timing.port]]
+name = "tb_*"
+modes = ["shift"]
+input_ns = [0.0, 6.971]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 6.971]
+
+[[timing.port]]
+name = "out*"
+modes = ["shift"]
+output_ns = [0.0, 6.971]
+
+[[timing.port]]
+name = "grant*"
+modes = ["shift"]
+output_ns = [0.0, 6.971]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.0, 6.971]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 6.971]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 6.971]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -1,0 +1,32 @@
+# Fabric partition, scan shift mode
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Mode
+# scan_mode holds the clock gates open. scan_en is timed as a port, since it
+# toggles between shift and capture.
+set_case_analysis 1 [get_ports scan_mode]
+
+source constraints/tsf_common.tcl
+
+# Core clock: slices, timebase and core reset
+set boundary_inputs [get_ports {in?_* tb_* rst_n}]
+set boundary_outputs [get_ports {out?_* grant?_*}]
+set_input_delay {*}$core -max $core_boundary $boundary_inputs
+set_input_delay {*}$core -min 0 $boundary_inputs
+set_output_delay {*}$core -max $core_boundary $boundary_outputs
+set_output_delay {*}$core -min 0 $boundary_outputs
+
+# Core clock: scan chains and enable
+set_input_delay {*}$core -max $partition_scan [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$core -max $partition_scan [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Ring clock: ring segment and ring reset
+set_input_delay {*}$ring -max $ring_boundary [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_* ring_rst_n}]
+set_output_delay {*}$ring -max $ring_boundary [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]

@@ -1,0 +1,43 @@
+# Top level, scan shift mode
+
+# Clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Mode
+# scan_mode holds the clock gates open and bypasses the reset synchronizers.
+# scan_en is timed as a port, since it toggles between shift and capture.
+set_case_analysis 1 [get_ports scan_mode]
+
+source constraints/tsf_common.tcl
+
+# Core clock: client buses
+set_input_delay {*}$core -max 380 [get_ports ing*]
+set_input_delay {*}$core -min 0 [get_ports ing*]
+set_output_delay {*}$core -max 380 [get_ports egr*]
+set_output_delay {*}$core -min 0 [get_ports egr*]
+
+# Core clock: frame reference
+set_input_delay {*}$core -max 480 [get_ports frame_ref]
+set_input_delay {*}$core -min 0 [get_ports frame_ref]
+
+# Core clock: scan chains and enable
+set_input_delay {*}$core -max 4500 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$core -max 4500 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# Ring clock: control ring
+set_input_delay {*}$ring -max 4500 [get_ports ring_in*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in*]
+set_output_delay {*}$ring -max 4500 [get_ports ring_out*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+
+# Resets
+# In scan mode both resets pass the bypassed synchronizers straight to the
+# distribution registers. They stay asynchronous to the tester's clocks and get
+# a bound of one shift period.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# The tester holds both resets still while it shifts, so they have no hold check.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
