@@ -24,32 +24,31 @@ port carries 256 x 512 bits per 512 cycles (268.4 Gb/s) and the block
 Ports of the top
 ----------------
 
-=====================  =====  =========  ====================================
-Port                   Dir    Clock      Function
-=====================  =====  =========  ====================================
-``clk``                in                Core clock, 1.048576 GHz
-``rst_n``              in     async      Core reset, active low
-``frame_ref``          in     clk        Frame reference, one-cycle pulse
-``ing<p>_valid``       in     clk        Ingress beat valid, port p = 0 to 3
-``ing<p>_first``       in     clk        First beat of a cell
-``ing<p>_ctx[5:0]``    in     clk        Ingress context of the beat
-``ing<p>_data[255:0]`` in     clk        Beat data
-``egr<p>_valid``       out    clk        Egress beat valid
-``egr<p>_first``       out    clk        First beat of a cell
-``egr<p>_ctx[5:0]``    out    clk        Egress context
-``egr<p>_data[255:0]`` out    clk        Beat data
-``ring_clk``           in                Control ring clock, 100 MHz
-``ring_rst_n``         in     async      Ring reset, active low
-``ring_in_valid``      in     ring_clk   Flit valid
-``ring_in_data[47:0]`` in     ring_clk   Flit
-``ring_out_valid``     out    ring_clk   Flit valid
-``ring_out_data[47:0]`` out   ring_clk   Flit
-``scan_en``            in                Scan shift enable
-``scan_mode``          in                Scan mode: clock gates open,
-                                         reset synchronizers bypassed
-``scan_in[15:0]``      in                Scan chain inputs
-``scan_out[15:0]``     out               Scan chain outputs
-=====================  =====  =========  ====================================
+=======================  ===  ========  =========================================================
+Port                     Dir  Clock     Function
+=======================  ===  ========  =========================================================
+``clk``                  in             Core clock, 1.048576 GHz
+``rst_n``                in   async     Core reset, active low
+``frame_ref``            in   clk       Frame reference, one-cycle pulse
+``ing<p>_valid``         in   clk       Ingress beat valid, port p = 0 to 3
+``ing<p>_first``         in   clk       First beat of a cell
+``ing<p>_ctx[5:0]``      in   clk       Ingress context of the beat
+``ing<p>_data[255:0]``   in   clk       Beat data
+``egr<p>_valid``         out  clk       Egress beat valid
+``egr<p>_first``         out  clk       First beat of a cell
+``egr<p>_ctx[5:0]``      out  clk       Egress context
+``egr<p>_data[255:0]``   out  clk       Beat data
+``ring_clk``             in             Control ring clock, 100 MHz
+``ring_rst_n``           in   async     Ring reset, active low
+``ring_in_valid``        in   ring_clk  Flit valid
+``ring_in_data[47:0]``   in   ring_clk  Flit
+``ring_out_valid``       out  ring_clk  Flit valid
+``ring_out_data[47:0]``  out  ring_clk  Flit
+``scan_en``              in             Scan shift enable
+``scan_mode``            in             Scan mode: clock gates open, reset synchronizers bypassed
+``scan_in[15:0]``        in             Scan chain inputs
+``scan_out[15:0]``       out            Scan chain outputs
+=======================  ===  ========  =========================================================
 
 In functional use ``scan_en`` and ``scan_mode`` are low. Port p of the top is
 served by slice ``u_slice<p>``.
@@ -65,23 +64,23 @@ address until the last beat arrives.
 
 The rules of the bus and what happens when one is broken:
 
-========================================  ====================================
-Case                                      Outcome
-========================================  ====================================
-Last beat with the context's first beat   Cell complete, placed as below
+=======================================  =================================
+Case                                     Outcome
+=======================================  =================================
+Last beat with the context's first beat  Cell complete, placed as below
 staged
-Last beat in the cycle right after        Cell dropped, bus-rule error
-another last beat                         counted (``BUS_ERRORS``), the
-                                          context's staged beat cleared
-Last beat with no staged first beat       Beat dropped, bus-rule error
-                                          counted
-First beat with a first beat already      New beat replaces the staged one,
-staged                                    bus-rule error counted
-Context number at or above ``CONTEXTS``   Beat dropped, ``CONTEXT_ERRORS``
-                                          counted
-Beat during reset, the clearing walk or   Ignored, nothing counted
+Last beat in the cycle right after       Cell dropped, bus-rule error
+another last beat                        counted (``BUS_ERRORS``), the
+                                         context's staged beat cleared
+Last beat with no staged first beat      Beat dropped, bus-rule error
+                                         counted
+First beat with a first beat already     New beat replaces the staged one,
+staged                                   bus-rule error counted
+Context number at or above ``CONTEXTS``  Beat dropped, ``CONTEXT_ERRORS``
+                                         counted
+Beat during reset, the clearing walk or  Ignored, nothing counted
 before the timebase has started
-========================================  ====================================
+=======================================  =================================
 
 Two last beats are therefore never in consecutive cycles. First beats may
 come in every cycle.
@@ -103,9 +102,11 @@ sent no earlier than slot s of period k + 1.
 
 When slot s closes with its entry empty and no cell on its way to it, and
 the pointer of the slot's owner is at s, the pointer moves to the next slot
-of the list and an underrun is counted for that context. An entry that is
-full when its context's pointer comes round to it is an overrun: the new
-cell is dropped and counted.
+of the list and an underrun is counted for that context. A cell whose entry
+will still hold an unsent cell when the new cell is written (its grant has
+not yet read it) is an overrun: the new cell is dropped and counted. An
+entry whose grant reads it before the new cell's write counts as free, so a
+one-slot context that sends right after its slot closes is no overrun.
 
 A client is *conforming* when, for every context, the last beat of each cell
 lies in the window that opens after the closing of the previous slot of the
@@ -127,9 +128,9 @@ period k + 1 and its last beat in the next cycle. Both beats carry the
 context from the egress slot tag (the half of the page the cell was sent
 in) and ``egr_first`` is high on the first.
 
-==========================================  ==================================
+==========================================  ================================
 Case at the egress, slot s of period k + 1  Outcome
-==========================================  ==================================
+==========================================  ================================
 Cell received, tag assigned                 Two beats out, ``EGRESS_CELLS``
                                             of the tag's context counted
 Cell received, tag unassigned               Cell dropped, ``UNASSIGNED``
@@ -140,7 +141,7 @@ No cell received, tag assigned              No beats, ``EMPTY_SLOTS`` of the
                                             tag's context counted
 No cell received, tag unassigned            Nothing
 Slot not written in period k (after reset)  Nothing
-==========================================  ==================================
+==========================================  ================================
 
 The egress bus is idle (``egr_valid`` low) in every other cycle, during reset
 and during the clearing walk.
@@ -229,17 +230,17 @@ slice 0 (node 4), slice 1 (node 5), fabric (node 1), slice 3 (node 7) and
 slice 2 (node 6). Each node delays a flit by exactly one ``ring_clk`` cycle
 and never holds one back. A flit is 48 bits:
 
-=========  ========  ==========================================================
-Bits       Field     Meaning
-=========  ========  ==========================================================
-47:46      op        0 read, 1 write, 2 read response, 3 write response
-45:44      status    0 new, 1 accepted, 2 retry, 3 done
-43:40      node      Node addressed, or node answering
-39:36      tag       Chosen by the controller, returned in the response
-35:32      reserved  Zero
-31:16      address   Register address within the node
-15:0       data      Write data, read data, or zero
-=========  ========  ==========================================================
+=====  ========  ==================================================
+Bits   Field     Meaning
+=====  ========  ==================================================
+47:46  op        0 read, 1 write, 2 read response, 3 write response
+45:44  status    0 new, 1 accepted, 2 retry, 3 done
+43:40  node      Node addressed, or node answering
+39:36  tag       Chosen by the controller, returned in the response
+35:32  reserved  Zero
+31:16  address   Register address within the node
+15:0   data      Write data, read data, or zero
+=====  ========  ==================================================
 
 The controller sends each request with status *new*. The addressed node
 changes the status to *accepted* when it has queued the request, or to
@@ -280,59 +281,59 @@ active.
 
 Every node:
 
-=======  ========  ===============================================================
-Address  Name      Contents
-=======  ========  ===============================================================
-0x0000   ID        [15:12] level (1 top, 2 slice, 3 fabric), [3:0] node number
-0x0001   STATUS    Level-specific bits below; bit 15 is reserved and reads 0
-=======  ========  ===============================================================
+=======  ======  ===========================================================
+Address  Name    Contents
+=======  ======  ===========================================================
+0x0000   ID      [15:12] level (1 top, 2 slice, 3 fabric), [3:0] node number
+0x0001   STATUS  Level-specific bits below; bit 15 is reserved and reads 0
+=======  ======  ===========================================================
 
 Top node (node 0):
 
-=======  ============  ======================================================
+=======  ============  ================================================
 Address  Name          Contents
-=======  ============  ======================================================
+=======  ============  ================================================
 0x0001   STATUS        [0] timebase started, [1] PAGE (active page),
                        [2] switchover pending, [3] FRAME_ERROR (sticky)
 0x0002   CONTROL       Write: [0] ARM, [1] clear FRAME_ERROR. Reads 0.
 0x0003   FRAME_ERRORS  Off-boundary frame_ref pulses
 0x0004   PERIOD        [7:0] period number within the frame
-=======  ============  ======================================================
+=======  ============  ================================================
 
 Slice node (node 4 + slice number):
 
-===================  ==============  =============================================
-Address              Name            Contents
-===================  ==============  =============================================
-0x0001               STATUS          [0] walk busy, [1] port active,
-                                     [2] page of the current period
-0x0002               BUS_ERRORS      Bus-rule errors
-0x0003               CONTEXT_ERRORS  Beats with a context at or above CONTEXTS
-0x0004               PARITY_ERRORS   Cells received with bad parity
-0x0005               UNASSIGNED      Cells received in unassigned egress slots
-0x1000 + 0x100 g + s SLOT_MAP        Page g, slot s: [15] valid, [13:8] ingress
-                                     context, [7:0] next slot of the list
-0x1200 + 0x100 g + s SLOT_TAG        Page g, slot s: [15] assigned, [13:8]
-                                     egress context
-0x2000 + 16 c + r    CONTEXT         Context c, register r:
-                                     0 POINTER0 ([15] valid, [7:0] slot),
-                                     1 POINTER1, 2 INGRESS_CELLS, 3 OVERRUNS,
-                                     4 UNDERRUNS, 5 EGRESS_CELLS,
-                                     6 EMPTY_SLOTS, 7 STAGED ([0], read-only)
-===================  ==============  =============================================
+====================  ==============  ==========================================
+Address               Name            Contents
+====================  ==============  ==========================================
+0x0001                STATUS          [0] walk busy, [1] port active,
+                                      [2] page of the current period
+0x0002                BUS_ERRORS      Bus-rule errors
+0x0003                CONTEXT_ERRORS  Beats with a context at or above CONTEXTS
+0x0004                PARITY_ERRORS   Cells received with bad parity
+0x0005                UNASSIGNED      Cells received in unassigned egress slots
+0x1000 + 0x100 g + s  SLOT_MAP        Page g, slot s: [15] valid, [13:8] ingress
+                                      context, [7:0] next slot of the list
+0x1200 + 0x100 g + s  SLOT_TAG        Page g, slot s: [15] assigned, [13:8]
+                                      egress context
+0x2000 + 16 c + r     CONTEXT         Context c, register r:
+                                      0 POINTER0 ([15] valid, [7:0] slot),
+                                      1 POINTER1, 2 INGRESS_CELLS, 3 OVERRUNS,
+                                      4 UNDERRUNS, 5 EGRESS_CELLS,
+                                      6 EMPTY_SLOTS, 7 STAGED ([0], read-only)
+====================  ==============  ==========================================
 
 Fabric node (node 1):
 
-=====================  =============  ==========================================
-Address                Name           Contents
-=====================  =============  ==========================================
-0x0001                 STATUS         [0] walk busy, [1] page of the period
-0x0002 + p             PAGE_ERRORS    Input p: cells with the wrong page
-0x0006 + q             COLLISIONS     Output q: cells lost to a lower input
-0x000a                 PARITY_ERRORS  Calendar entries read with bad parity
-0x1000 + 0x200 p +     CALENDAR       Input p, page g, slot s: [15] assigned,
-0x100 g + s                           [1:0] output port
-=====================  =============  ==========================================
+==================  =============  =======================================
+Address             Name           Contents
+==================  =============  =======================================
+0x0001              STATUS         [0] walk busy, [1] page of the period
+0x0002 + p          PAGE_ERRORS    Input p: cells with the wrong page
+0x0006 + q          COLLISIONS     Output q: cells lost to a lower input
+0x000a              PARITY_ERRORS  Calendar entries read with bad parity
+0x1000 + 0x200 p +  CALENDAR       Input p, page g, slot s: [15] assigned,
+0x100 g + s                        [1:0] output port
+==================  =============  =======================================
 
 The slot map, slot tag and calendar are memories; a write to one half of a
 slot map or slot tag word keeps the other half. Reads of unused bits return
@@ -341,25 +342,25 @@ slot map or slot tag word keeps the other half. Reads of unused bits return
 Resets
 ------
 
-===========================  ==================================================
-Event                        Outcome
-===========================  ==================================================
-``rst_n`` low                Traffic stops; every counter, pointer, staged flag
-                             and buffer flag is cleared; the timebase stops.
-                             Ring requests to every node are refused with retry,
-                             and requests already queued are answered with
-                             retry.
-``rst_n`` released           Each partition clears every calendar, slot map and
-                             slot tag by a walk of all 256 addresses. The ports
-                             accept traffic from the first period that starts
-                             after the walk and the timebase's start.
-``ring_rst_n`` low           Every ring node empties its flit register and both
-                             sides of both queues; ``ring_out_valid`` is low.
-                             Requests not yet answered get no response. Traffic
-                             and configuration run on.
-``ring_rst_n`` released      The ring accepts flits again once both sides of
-                             every node's queues are out of reset.
-===========================  ==================================================
+=======================  ===================================================
+Event                    Outcome
+=======================  ===================================================
+``rst_n`` low            Traffic stops; every counter, pointer, staged flag
+                         and buffer flag is cleared; the timebase stops.
+                         Ring requests to every node are refused with retry,
+                         and requests already queued are answered with
+                         retry.
+``rst_n`` released       Each partition clears every calendar, slot map and
+                         slot tag by a walk of all 256 addresses. The ports
+                         accept traffic from the first period that starts
+                         after the walk and the timebase's start.
+``ring_rst_n`` low       Every ring node empties its flit register and both
+                         sides of both queues; ``ring_out_valid`` is low.
+                         Requests not yet answered get no response. Traffic
+                         and configuration run on.
+``ring_rst_n`` released  The ring accepts flits again once both sides of
+                         every node's queues are out of reset.
+=======================  ===================================================
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer at the top. In ``scan_mode`` the synchronizers are bypassed.

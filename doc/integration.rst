@@ -1,0 +1,143 @@
+Neepawa-TSF integration notes
+=============================
+
+Neepawa-TSF sits beside the packet switch and carries the constant-bit-rate
+clients of four line-side ports. These notes say what the chip around it
+must provide and in which order software brings it up. Port behaviour and
+registers are in the Neepawa-TSF interface document, and the design is in
+the Neepawa-TSF specification.
+
+Clocks
+------
+
+==============  ================  ============================================
+Clock           Frequency         Notes
+==============  ================  ============================================
+``clk``         1.048576 GHz      2^17 times the 8 kHz network frame
+                                  reference, so a frame is 131,072
+                                  cycles
+``ring_clk``    100 MHz           Asynchronous to ``clk``
+Scan shift      100 MHz on both   Mode ``shift``, with ``scan_en`` and
+                                  ``scan_mode`` high
+==============  ================  ============================================
+
+``frame_ref`` is a one-cycle pulse on ``clk``, timed at the block's pin with
+480 ps of input delay. It must mark the first cycle of each 125 us frame. A
+pulse off the frame boundary is counted and ignored, and a missing pulse is
+not an error, so a reference that stops keeps the block running on its own
+count.
+
+``clk`` must run whenever the ring is used, including while ``rst_n`` is
+low, because every request is executed or refused on the core side of its
+node and the ring side of each queue leaves reset only after the core side
+does.
+
+Port timing
+-----------
+
+==================================  =============  ==============
+Ports                               Input delay    Output delay
+==================================  =============  ==============
+``ing<p>_*``                        380 ps
+``egr<p>_*``                                       380 ps
+``frame_ref``                       480 ps
+``ring_in_*``, ``ring_out_*``       4.5 ns         4.5 ns
+``scan_in``, ``scan_out`` (shift)   4.5 ns         4.5 ns
+==================================  =============  ==============
+
+These are the specification's budgets, counted from the mean arrival of the
+clock at the block's registers. The block's timing views give the figures
+at its pins.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through
+synchronizers inside the block. Hold each one low for at least 16 cycles of
+``ring_clk`` with both clocks running.
+
+1. Release ``ring_rst_n``. The ring accepts flits once both sides of every
+   node's queues are out of reset.
+2. Release ``rst_n``. Each partition clears its calendars, slot maps and
+   slot tags in 256 cycles, during which its ``STATUS`` bit 0 is high and
+   its ring requests get retry.
+3. The timebase starts at the first ``frame_ref`` that comes at least 512
+   cycles after ``rst_n`` is released, and the top's ``STATUS`` bit 0 goes
+   high. Its first period brings the partitions into step, so clients send
+   their first beats in the period after it.
+
+The two resets may also be used alone. A core reset stops traffic, clears
+the configuration and answers every queued ring request with retry. A ring
+reset drops the requests not yet answered and leaves traffic and
+configuration running, so software must resend whatever it had in flight.
+
+Ring bring-up
+-------------
+
+Read ``ID`` (address 0x0000) of each node in ring order (0, 4, 5, 1, 7, 6)
+and check the level and node number in each response. Give each request its
+own tag, keep at most eight requests queued at any node, and resend a
+request that comes back with retry. A request that returns still marked new
+named no node.
+
+Configuration before the first switchover
+-----------------------------------------
+
+After reset page 0 is active and empty, and writes to the active page are
+refused. The first schedule is therefore written into page 1 and made
+active by a switchover:
+
+1. Write each fabric calendar for page 1 (valid and output port for each
+   input and slot), with no two inputs naming one output in the same slot.
+2. Write each slice's slot map for page 1, one cyclic list in ascending
+   slot order for each context, and the slot tag for page 1 of every slot
+   that the calendars deliver to that slice.
+3. Write ``POINTER1`` of each context, with the valid bit and the lowest
+   slot of its page-1 list.
+4. Wait for the done response of every write. Writes to different nodes are
+   not ordered with the arm.
+5. Write ``CONTROL.ARM`` of node 0, after the timebase has started. If it
+   executes in period j, page 1 is active from period j + 2 (B), and the
+   top's ``STATUS`` bit 1 shows it.
+6. Wait until ``STATUS`` bit 2 (pending) is low, at port cycle 32 of B + 1,
+   before writing page 0, which is now the shadow page.
+
+Every later change follows the same steps on the shadow page. To be
+hitless it must be make-before-break (a slot changes owner only through a
+page in which it is unassigned), and each client must stay inside its
+arrival windows taken from the grants it really gets across the boundary.
+
+Mappers
+-------
+
+The mapper on each client bus must keep to these rules:
+
+* A cell is a first beat (``ing_first`` high) and a last beat of the same
+  context, and beats of other contexts may come between them.
+* Two last beats are never in consecutive cycles.
+* The context number is below ``CONTEXTS``, which ``tsf_pkg`` sets.
+* The last beat of each cell lies in its context's arrival window, which
+  opens after the closing of the previous slot of the context's list and
+  ends at the closing of the slot that the cell is meant for. Slot s
+  closes after port cycle 2s − 4, counted from the ``frame_ref`` cycle.
+* A context that joins at a switchover sends its first cell no earlier than
+  period B − 1. A context that leaves sends nothing after its last old-page
+  slot has closed in B − 1.
+
+For example, a context that owns slots 10 and 200 sends one cell with its
+last beat in port cycles 17 to 396 and the next in 397 to 16 of the
+following period. Beats before the timebase has started, during reset and
+during the clearing walk are ignored.
+
+On the egress side every slot s leaves at port cycle 2s + 18 of the period
+after it was sent, with ``egr_ctx`` from the slot tag, and the receiver
+must take every beat, since the bus has no backpressure.
+
+Power
+-----
+
+The block's power grid is fed at the bump positions in ``power.sources``.
+Its static drop budget is 3% of the supply on each rail inside the block,
+measured from those bumps. The estimated macro power is 80.8 mW, and the
+cells' power will be measured from the sustained workload run. With no slot
+assigned the standard cells draw at most 15% of their full-load power.
