@@ -22,8 +22,10 @@ set_input_delay {*}$core -max 480 [get_ports frame_ref]
 set_input_delay {*}$core -min 0 [get_ports frame_ref]
 
 # Core clock: scan chains and enable
-# Scan ports keep the share of the period that they have in shift.
-set scan [expr {0.45 * $clk_period}]
+# The scan pins sit at the left edge and the far slices are about 350 um away,
+# so the outside keeps only 20% of the period and the top's wire gets the rest
+# of what the partitions leave it (they take 55% for themselves).
+set scan [expr {0.2 * $clk_period}]
 set_input_delay {*}$core -max $scan [get_ports {scan_in* scan_en}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core -max $scan [get_ports scan_out*]

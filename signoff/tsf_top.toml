@@ -53,21 +53,21 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.4291]
+input_ns = [0.0, 0.1907]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 0.4291]
+input_ns = [0.0, 0.1907]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.4291]
+output_ns = [0.0, 0.1907]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
