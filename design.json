@@ -72,6 +72,7 @@
       "+test=switchover",
       "+test=switch_faults",
       "+test=jitter",
+      "+test=placement",
       "+test=errors",
       "+test=ring",
       "+test=reset_core",

@@ -73,6 +73,7 @@
       "+test=switchover",
       "+test=switch_faults",
       "+test=jitter",
+      "+test=placement",
       "+test=errors",
       "+test=ring",
       "+test=reset_core",

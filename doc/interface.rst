@@ -265,7 +265,11 @@ A request is refused with retry status in the response when:
 * it was queued when the core reset came, or is still queued in the
   clearing walk.
 
-A node queues up to 8 requests.
+A node queues up to 8 requests, and its response queue holds 8 more
+answers, so a burst of up to 16 requests to one node is accepted before
+retry comes back; a request takes at most 20 cycles of ``clk`` from its
+arrival at the node's core side to its execution when no memory access is
+waiting.
 
 Registers
 ---------

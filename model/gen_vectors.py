@@ -34,6 +34,11 @@ NOMINAL = 12
 RESPONSE_LOSS_WINDOW = 400
 RING_SETTLE = 12
 
+# The interface gives only the request queue of a node. Its response queue is taken as no deeper,
+# so while no response can leave, a node holds at most both queues and one request in execution.
+QUEUE_DEPTH = 8
+HELD_MAX = 2 * QUEUE_DEPTH + 1
+
 # Control vector kinds
 KIND_RST = 1
 KIND_RING_RST = 2
@@ -123,6 +128,9 @@ class RingOp:
     mode: int = DATA_EXACT
     link: int = 0
     executed: bool = True
+    latency: int = LATENCY
+    arrive: int = None
+    burst: tuple = None
 
 
 @dataclass
@@ -319,7 +327,7 @@ class Builder:
             for manual in self.scenario.text.get("ring", []):
                 node = parse_node(manual["node"])
                 if "write" in manual and node in m.NODES and node != m.NODE_TOP \
-                        and self.memory_time <= self.time(manual["at"]) < earliest \
+                        and self.memory_time <= self.time(manual.get("at", manual.get("arrive"))) < earliest \
                         and manual.get("expect") != "retry":
                     address = parse_address(node, manual["write"])
                     if address >= 0x1000 and address < 0x2000:
@@ -407,7 +415,8 @@ class Builder:
                         quiet=True, expect=item.get("expect"), group="arm")
         for item in text.get("ring", []):
             node = parse_node(item["node"])
-            earliest = self.time(item["at"])
+            arrive = self.time(item["arrive"]) if "arrive" in item else None
+            earliest = self.time(item["at"]) if "at" in item else arrive - 100
             for repeat in range(item.get("count", 1)):
                 if "read" in item:
                     address = parse_address(node, item["read"]) + repeat * item.get("stride", 0)
@@ -415,9 +424,11 @@ class Builder:
                 else:
                     address = parse_address(node, item["write"]) + repeat * item.get("stride", 0)
                     op, data = m.OP_WRITE, item.get("data", 0) + repeat * item.get("step", 0)
+                burst = (item["burst"], None) if "burst" in item else None
                 self.add_op(op, node, address, data, earliest, gap=item.get("gap", GAP),
                             quiet=item.get("quiet", True), expect=item.get("expect"),
-                            group=item.get("note", ""))
+                            group=item.get("note", ""), latency=item.get("within", LATENCY),
+                            arrive=arrive, burst=burst)
         for item in text.get("reads", []):
             self.plan_reads(item)
 
@@ -464,7 +475,10 @@ class Builder:
                 op.ring_cycle = ring
                 op.send = cycle_seen(ring_negedge_ps(ring))
                 op.arrival = self.arrival(op)
-                op.request.window = (op.arrival, op.arrival + LATENCY)
+                op.request.window = (op.arrival, op.arrival + op.latency)
+                if op.arrive is not None and op.arrival < op.arrive:
+                    ring += 1
+                    continue
                 if self.is_arm(op) and not self.inside_period(op):
                     ring += 1
                     continue
@@ -479,6 +493,23 @@ class Builder:
                                                                      // m.PERIOD + 1) <= op.send:
                 raise ScenarioError(f"the arm planned for {op.earliest} goes out at {op.send}, a period later")
             previous = ring
+        self.check_bursts()
+
+    def check_bursts(self):
+        """A burst must reach its node in consecutive ring cycles, with nothing else in between."""
+        bursts = {}
+        for op in self.scenario.ops:
+            if op.burst is not None:
+                bursts.setdefault(op.burst[0], []).append(op)
+        for name, ops in bursts.items():
+            cycles = [op.ring_cycle for op in ops]
+            nodes = {op.request.node for op in ops}
+            if len(nodes) != 1 or cycles != list(range(cycles[0], cycles[0] + len(ops))):
+                raise ScenarioError(f"burst {name} does not go to one node in consecutive ring cycles")
+            if len(ops) <= HELD_MAX:
+                raise ScenarioError(f"burst {name} is too short to fill the node")
+            for position, op in enumerate(ops):
+                op.burst = (name, position)
 
     @staticmethod
     def is_arm(op):
@@ -607,7 +638,8 @@ class Builder:
                 for slot in context.slots:
                     last = self.cell_time(client, period, slot)
                     if last is not None:
-                        timed = any((late[0], late[1]) == (period, slot) for late in client.get("late", []))
+                        timed = client.get("exact", False) or \
+                            any((late[0], late[1]) == (period, slot) for late in client.get("late", []))
                         cells[port].append([last, ctx, client.get("spacing", 1), f"{period}/{slot}", timed])
             for extra in client.get("extra", []):
                 cells[port].append([self.time(extra), ctx, 1, "extra", True])
@@ -633,6 +665,9 @@ class Builder:
                         first -= 1
                     if last - first <= 8:
                         break
+                if timed:
+                    raise ScenarioError(f"port {port}: no room for the first beat of the timed cell {label} "
+                                        f"of context {ctx}")
                 last -= 1
                 if wanted - last > 24:
                     raise ScenarioError(f"port {port}: no room for the cell {label} of context {ctx}")
@@ -713,6 +748,8 @@ class Builder:
             op.response_allowed = RESPONSE_NONE
             return
         state = self.core_state(op.arrival)
+        if op.burst is not None and (state != "free" or vanish or lossy or settling):
+            raise ScenarioError(f"burst {op.burst[0]} meets a reset")
         if settling:
             op.pass_allowed = PASS_VANISH | PASS_RETRY | (PASS_ACCEPTED if state == "free" else 0)
             op.response_allowed = RESPONSE_NONE | (RESPONSE_DONE if state == "free" else 0)
@@ -727,7 +764,7 @@ class Builder:
                 raise ScenarioError(f"request {op.index} reaches node {request.node} at {op.arrival}, "
                                     f"when the clearing walk may or may not be over")
             op.pass_allowed = PASS_RETRY | PASS_ACCEPTED | (PASS_VANISH if vanish else 0)
-            op.response_allowed = RESPONSE_NONE | RESPONSE_DONE | RESPONSE_RETRY
+            op.response_allowed = RESPONSE_DONE | RESPONSE_RETRY | (RESPONSE_NONE if vanish or lossy else 0)
             op.mask = 0
             return
         op.pass_allowed = PASS_ACCEPTED | (PASS_VANISH if vanish else 0)
@@ -737,6 +774,15 @@ class Builder:
             if low > 0 and op.arrival < low <= op.arrival + LATENCY + 40:
                 op.response_allowed = RESPONSE_DONE | RESPONSE_RETRY
                 op.mask = 0
+        if op.burst is not None:
+            if op.burst[1] >= HELD_MAX:
+                op.pass_allowed = PASS_RETRY
+                op.response_allowed = RESPONSE_NONE
+                op.executed = False
+                return
+            if op.burst[1] >= QUEUE_DEPTH:
+                op.pass_allowed |= PASS_RETRY
+                request.uncertain = request.op == m.OP_WRITE
         if lossy or vanish:
             op.response_allowed |= RESPONSE_NONE
             request.uncertain = request.op == m.OP_WRITE

@@ -283,3 +283,76 @@ def test_delivery_claim_is_checked():
     text["client"][0]["extra"] = ["7:300"]
     with pytest.raises(g.ScenarioError, match="overrun|lost"):
         g.Builder("traffic", text).build()
+
+
+def built(case, edit=None):
+    text = tomllib.loads((g.CASES / f"{case}.toml").read_text())
+    if edit:
+        edit(text)
+    builder = g.Builder(case, text)
+    return builder, builder.build()
+
+
+def test_placement_edges():
+    builder, model = built("placement")
+    t0 = builder.time.start[0]
+    sent = {}
+    for egress in model.egress:
+        sent.setdefault((egress.cell.port, egress.cell.ctx), []).append(egress)
+    late = [e for e in sent[(0, 1)] if e.cell.seq == 2]
+    assert [e.time for e in late] == [m.egress_time(t0, 9, 20)]
+    assert all(e.time != m.egress_time(t0, 8, 20) for e in sent[(0, 1)])
+    assert [e.time for e in sent[(1, 2)][:3]] == [m.egress_time(t0, 6, slot) for slot in (60, 61, 62)]
+    for port, slice_ in enumerate(model.slices):
+        for (name, ctx), value in slice_.counters.items():
+            if name in ("OVERRUNS", "UNDERRUNS", "EMPTY_SLOTS") and value:
+                assert (port, name, ctx, value) in [(0, "UNDERRUNS", 1, 1), (1, "EMPTY_SLOTS", 1, 1)]
+
+
+def test_exact_client_refuses_to_move():
+    def crowd(text):
+        text["client"][0]["exact"] = True
+        text["client"][1]["lead"] = 191
+    with pytest.raises(g.ScenarioError, match="timed cell"):
+        built("placement", crowd)
+
+
+def test_queue_burst_outcomes():
+    builder, _ = built("ring")
+    burst = [op for op in builder.scenario.ops if op.burst is not None]
+    assert len(burst) == 24
+    for op in burst:
+        position = op.burst[1]
+        if position < g.QUEUE_DEPTH:
+            assert (op.pass_allowed, op.response_allowed, op.executed) == (g.PASS_ACCEPTED, g.RESPONSE_DONE, True)
+        elif position < g.HELD_MAX:
+            assert op.pass_allowed == g.PASS_ACCEPTED | g.PASS_RETRY and op.request.uncertain
+        else:
+            assert (op.pass_allowed, op.response_allowed, op.executed) == (g.PASS_RETRY, g.RESPONSE_NONE, False)
+    assert [op.ring_cycle - burst[0].ring_cycle for op in burst] == list(range(24))
+
+
+def test_short_burst_is_rejected():
+    def shorten(text):
+        for item in text["ring"]:
+            if "burst" in item:
+                item["count"] = 5
+    with pytest.raises(g.ScenarioError, match="too short"):
+        built("ring", shorten)
+
+
+def test_accepted_request_at_a_core_reset_is_answered():
+    builder, _ = built("reset_core")
+    edge = [op for op in builder.scenario.ops if op.pass_allowed & g.PASS_ACCEPTED and not op.executed]
+    assert edge
+    assert all(not op.response_allowed & g.RESPONSE_NONE for op in edge)
+
+
+def test_retired_half_write_in_the_lock_tail():
+    builder, model = built("switch_faults")
+    t0 = builder.time.start[0]
+    tail = [op for op in builder.scenario.ops if op.group.startswith("retired half") and op.request.op == m.OP_WRITE
+            and op.arrival >= t0 + 12 * m.PERIOD]
+    assert [(op.arrival - t0 - 12 * m.PERIOD < m.PENDING_TAIL, op.response_allowed) for op in tail] == \
+        [(True, g.RESPONSE_RETRY), (False, g.RESPONSE_DONE)]
+    assert tail[0].request.window[1] < t0 + 12 * m.PERIOD + m.PENDING_TAIL

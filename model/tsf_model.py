@@ -218,9 +218,11 @@ class Block:
                     "PARITY_ERRORS": SLICE_PARITY_ERRORS, "UNASSIGNED": SLICE_UNASSIGNED}[name]
         return context_address(ctx, name)
 
-    def _changed(self, key, time, cause=None):
+    def _changed(self, key, time, cause=None, exact=False):
         if cause is not None and cause.window:
             low, high = cause.window
+        elif exact:
+            low, high = time, time
         else:
             low, high = time - self.event_slack, time + self.event_slack
             if key[0] == "reg" and (key[1], key[2]) in self.maybe:
@@ -321,6 +323,8 @@ class Block:
         self._changed(("reg", NODE_TOP, TOP_PERIOD), start)
         self.schedule(start + PERIOD - 8, ORDER_CONTROL, self._schedule_next, epoch, period + 1)
         switch = self.switch
+        if switch and period == switch.boundary - 1:
+            self._changed(("pending",), start + LOCK_CYCLE, exact=True)
         if switch and period == switch.boundary:
             self.page = switch.new
             for key in [("reg", NODE_TOP, REG_STATUS), ("reg", NODE_FABRIC, REG_STATUS), ("page",)] + \
@@ -338,7 +342,7 @@ class Block:
             return
         self.pending = False
         self.switch = None
-        self._changed(("pending",), self.now)
+        self._changed(("pending",), self.now, exact=True)
         self._changed(("reg", NODE_TOP, REG_STATUS), self.now)
 
     # ---------------------------------------------------------------- ingress

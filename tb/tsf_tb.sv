@@ -478,6 +478,7 @@ module tsf_tb;
     logic [15:0] want_b;
     logic [15:0] mask;
     int mode;
+    int link;
     bit good;
     found = 0;
     for (int index = open_from; index < ring_next; index++) begin
@@ -509,8 +510,16 @@ module tsf_tb;
     mode = int'(word[111:108]);
     if (status == ST_DONE || word[215:214] == OP_WRITE) begin
       good = (data & mask) == (want_a & mask);
+      // A linked write that came back retry, at the node or from the core, never took effect
       if (mode == DATA_LINKED) begin
-        good = response_seen[int'(word[107:92]) + 1] == ST_DONE ? data == want_b : data == want_a || data == want_b;
+        link = int'(word[107:92]) + 1;
+        if (response_seen[link] == ST_DONE) begin
+          good = data == want_b;
+        end else if (pass_seen[link] == ST_RETRY || response_seen[link] == ST_RETRY) begin
+          good = data == want_a;
+        end else begin
+          good = data == want_a || data == want_b;
+        end
       end
       if (!good) begin
         report($sformatf("ring request %0d (node %0d address %h) answered data %h, expected %h (mask %h%s)",
