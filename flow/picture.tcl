@@ -1,0 +1,37 @@
+# Picture of the placed level, drawn from its DEF
+
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_64x256 fakeram7_256x32} {
+  read_lef $platform/lef/$macro.lef
+}
+if {$::env(LEVEL) eq "tsf_top"} {
+  foreach block {tsf_slice tsf_fabric} {
+    read_lef $build/../$block/views/$block.lef
+  }
+}
+read_def $build/4_placed.def
+
+# Cells and macros without the straps, about 640 pixels across. Cells vanish
+# below a pixel a row, so a large outline gets a wider picture.
+set block [ord::get_db_block]
+set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+set resolution [expr {min($width / 640.0, 0.27)}]
+
+set draw {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Pins" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::fit
+  save_image -resolution RESOLUTION IMAGE
+}
+gui::show [string map [list RESOLUTION $resolution IMAGE $::env(IMAGE)] $draw] false

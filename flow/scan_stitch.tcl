@@ -1,0 +1,133 @@
+# Scan chains stitched by location, one clock to a chain
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chain_clocks [setting scan.chains]
+set chain_ports [setting scan.ports [lsearch -all $chain_clocks *]]
+set stripe [expr {round([setting scan.stripe] * $dbu)}]
+
+# Scan flops by clock
+array set clock_of {}
+foreach clock [lsort -unique $chain_clocks] {
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[info exists clock_of([$inst getName])]} {
+      error "[$inst getName] is clocked by both $clock_of([$inst getName]) and $clock"
+    }
+    set clock_of([$inst getName]) $clock
+  }
+}
+
+# A first synchronizer stage takes its D straight from a register of another
+# clock; no chain may end on one.
+proc first_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set name [$source getName]
+    if {[info exists ::clock_of($name)]} {
+      return [expr {$::clock_of($name) ne $::clock_of([$inst getName])}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+# Order by location: stripes across the die, walked back and forth
+proc snake_order {insts} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $::stripe}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc connect_port_to {port_name net} {
+  set bterm [$::block findBTerm $port_name]
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  if {$old eq "NULL"} {
+    return
+  }
+  # The tie or buffer that held the output low now drives nothing.
+  set driver [$old getFirstOutput]
+  if {$driver ne "NULL" && [llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+    odb::dbInst_destroy [$driver getInst]
+  }
+  if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+    odb::dbNet_destroy $old
+  }
+}
+
+set report {}
+foreach clock [lsort -unique $chain_clocks] {
+  set flops {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [info exists clock_of($name)]
+        && $clock_of($name) eq $clock} {
+      lappend flops $inst
+    }
+  }
+  set chains [lsearch -all $chain_clocks $clock]
+  set ordered [snake_order $flops]
+  set count [llength $ordered]
+  set parts [llength $chains]
+
+  foreach chain $chains part [lsearch -all $chains *] {
+    set first [expr {$part * $count / $parts}]
+    set last [expr {($part + 1) * $count / $parts - 1}]
+    set members [lrange $ordered $first $last]
+    if {[llength $members] == 0} {
+      error "scan chain $chain on $clock has no flops"
+    }
+
+    # Move a first stage off the end of the chain
+    for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
+      if {![first_stage [lindex $members $index]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "scan chain $chain holds only synchronizer first stages"
+    }
+    set tail [lindex $members $index]
+    set members [concat [lreplace $members $index $index] [list $tail]]
+
+    set port [lindex $chain_ports $chain]
+    set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+    foreach inst $members {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "scan_[$inst getName]"]
+      }
+      set previous [$output getNet]
+    }
+    connect_port_to "scan_out\[$port\]" $previous
+    lappend report "chain $chain: $clock, [llength $members] flops, scan_in\[$port\] to scan_out\[$port\]"
+  }
+}
+
+set chain_file [open $build/4_chains.txt w]
+puts $chain_file [join $report "\n"]
+close $chain_file
+puts [join $report "\n"]
