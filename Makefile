@@ -1,15 +1,33 @@
 # Neepawa-TSF
 LEVELS := tsf_slice tsf_fabric tsf_top
 
-.PHONY: all help
-all: place
+.PHONY: all ci check-floorplan-bad signoff-early
 
-help:
-	@echo "make synth | place | bench | model | check | signoff-early | ci"
+all: layout
 
 -include tools/tools.mk
 -include tools/sim.mk
+-include tools/checks.mk
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/model.mk
--include signoff/signoff.mk
+-include tests/reset_x/reset_x.mk
+-include tests/scan_shift/scan_shift.mk
+
+# Continuous integration
+ci:
+	python3 scripts/ci_checks.py
+
+# The floorplan check must reject a placement that breaks its targets
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+check-floorplan-bad:
+	@PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 python3 flow/check_floorplan.py \
+	  --def $(FLOORPLAN_BAD)/tsf_slice.def --settings $(FLOORPLAN_BAD)/tsf_slice.cfg \
+	  > build/check_floorplan_bad.log 2>&1; status=$$?; cat build/check_floorplan_bad.log; \
+	  test $$status -eq 1 && grep -q "fails the floorplan and scan targets" build/check_floorplan_bad.log
+
+# Early sign-off of every level on its placed layout
+signoff-early: place
+	signoff run signoff/tsf_slice.toml --early build/tsf_slice/4_placed.def --out build/signoff/tsf_slice.early
+	signoff run signoff/tsf_fabric.toml --early build/tsf_fabric/4_placed.def --out build/signoff/tsf_fabric.early
+	signoff run signoff/tsf_top.toml --early build/tsf_top/4_placed.def --out build/signoff/tsf_top.early
