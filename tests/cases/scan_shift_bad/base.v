@@ -107,7 +107,8 @@ module scan_case (clk, ring_clk, rst_n, ring_rst_n, scan_en, scan_mode, data_in,
  XOR2x1_ASAP7_75t_R output_gate (.A(c1_q5),
     .B(c2_q3),
     .Y(data_out));
+ BUFx2_ASAP7_75t_R scan_out1_buffer (.A(c1_q5),
+    .Y(scan_out[1]));
  assign scan_out[0] = c0_q5;
- assign scan_out[1] = c1_q5;
  assign scan_out[2] = c2_q3;
 endmodule
