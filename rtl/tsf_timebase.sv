@@ -26,10 +26,11 @@ module tsf_timebase
   output logic [15:0] rsp_rdata
 );
 
-  // The reset reaches this logic two cycles after the rst_n pin and a pulse
-  // reaches frame_ref_q one cycle after its pin, so a hold-off of 511 cycles
-  // accepts pulses from 512 cycles after the release at the pin.
-  localparam logic [8:0] HOLD_OFF_CYCLES = 9'd511;
+  // The reset reaches this logic three cycles after the rst_n pin (two
+  // synchronizer stages and the distribution register) and a pulse reaches
+  // frame_ref_q one cycle after its pin, so a hold-off of 510 cycles accepts
+  // pulses from 512 cycles after the release at the pin.
+  localparam logic [8:0] HOLD_OFF_CYCLES = 9'd510;
   localparam logic [15:0] TOP_ID = 16'h1000;
 
   typedef enum logic [2:0] {
