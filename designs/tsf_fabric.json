@@ -79,7 +79,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=idle",
-      "+test=workload"
+      "+test=workload",
+      "+test=hold_off"
     ],
     "timescale": "1ns/1ps"
   },

@@ -271,6 +271,10 @@ class Builder:
                     self.scenario.contexts.append(Context(port, ctx, load["page"], slots,
                                                           [(port + slot) % m.PORTS for slot in slots],
                                                           [ctx] * len(slots)))
+                    if "sparse" in load:
+                        self.scenario.text.setdefault("client", []).append(
+                            {"port": port, "ctx": ctx, "from": load["sparse"][0], "to": load["sparse"][1],
+                             "lead": load["lead"], "every": [4, ctx % 4]})
                     self.scenario.text.setdefault("client", []).append(
                         {"port": port, "ctx": ctx, "from": load["from"], "to": load["to"], "lead": load["lead"]})
         for item in self.scenario.text.get("context", []):
@@ -444,16 +448,24 @@ class Builder:
             used = {}
             for port, ctx in item["only"]:
                 used.setdefault(port, set()).add(ctx)
+        if item.get("contexts") == "all":
+            used = {port: set(range(m.CONTEXTS)) for port in range(m.PORTS)}
         ports = item.get("ports", range(m.PORTS))
         for port in ports:
             node = m.slice_node(port)
-            for name in ("BUS_ERRORS", "CONTEXT_ERRORS", "PARITY_ERRORS", "UNASSIGNED"):
+            for name in ("STATUS", "BUS_ERRORS", "CONTEXT_ERRORS", "PARITY_ERRORS", "UNASSIGNED"):
                 self.add_op(m.OP_READ, node, SLICE_NAMES[name], 0, earliest, group="final reads")
             for ctx in sorted(used.get(port, ())):
                 for register in item.get("registers", m.CONTEXT_COUNTERS + ("STAGED",)):
                     self.add_op(m.OP_READ, node, m.context_address(ctx, register), 0, earliest,
                                 group="final reads")
+            if item.get("pointers") == "all":
+                for ctx in range(m.CONTEXTS):
+                    for register in ("POINTER0", "POINTER1"):
+                        self.add_op(m.OP_READ, node, m.context_address(ctx, register), 0, earliest,
+                                    group="final reads")
         if item.get("fabric", True):
+            self.add_op(m.OP_READ, m.NODE_FABRIC, m.REG_STATUS, 0, earliest, group="final reads")
             for port in range(m.PORTS):
                 self.add_op(m.OP_READ, m.NODE_FABRIC, m.FABRIC_PAGE_ERRORS + port, 0, earliest, group="final reads")
                 self.add_op(m.OP_READ, m.NODE_FABRIC, m.FABRIC_COLLISIONS + port, 0, earliest, group="final reads")
@@ -611,6 +623,8 @@ class Builder:
         for skip in client.get("skip", []):
             if (skip[0], skip[1]) == (period, slot):
                 return None
+        if "every" in client and period % client["every"][0] != client["every"][1]:
+            return None
         lead = client.get("lead", 10)
         jitter = client.get("jitter", 0)
         last = closing - lead - (self.jitter_draw(client, period, slot) if jitter else 0)
@@ -811,8 +825,6 @@ class Builder:
                 op.value_a = data
             if request.op == m.OP_READ and status == m.ST_RETRY:
                 op.mask = 0
-            if request.op == m.OP_READ and request.address == m.REG_STATUS and request.node >= m.NODE_SLICE0:
-                op.mask &= 0xFFFD
 
     def check_ambiguity(self, model):
         changes = self.index_changes(model)

@@ -356,3 +356,47 @@ def test_retired_half_write_in_the_lock_tail():
     assert [(op.arrival - t0 - 12 * m.PERIOD < m.PENDING_TAIL, op.response_allowed) for op in tail] == \
         [(True, g.RESPONSE_RETRY), (False, g.RESPONSE_DONE)]
     assert tail[0].request.window[1] < t0 + 12 * m.PERIOD + m.PENDING_TAIL
+
+
+def test_frame_reference_hold_off_edge():
+    late = m.Block()
+    late.release_reset(40)
+    late.frame_ref(40 + m.START_DELAY - 1)
+    late.run(40 + m.START_DELAY + 10)
+    assert late.t0 is None
+    exact = m.Block()
+    exact.release_reset(40)
+    exact.frame_ref(40 + m.START_DELAY - 1)
+    exact.frame_ref(40 + m.START_DELAY)
+    exact.run(40 + m.START_DELAY + 10)
+    assert exact.t0 == 40 + m.START_DELAY
+    assert exact.read(0, m.TOP_FRAME_ERRORS) == 0
+
+
+def test_port_active_follows_slot_map_and_tag():
+    block = started()
+    assert block.read(4, m.REG_STATUS) & 2 == 0
+    block.write(block.now, 4, m.slot_map_address(1, 9), 0x8309)
+    assert block.read(4, m.REG_STATUS) & 2 == 2
+    block.write(block.now, 4, m.slot_map_address(1, 9), 0)
+    assert block.read(4, m.REG_STATUS) & 2 == 0
+    block.write(block.now, 7, m.slot_tag_address(1, 200), 0xa800)
+    assert block.read(7, m.REG_STATUS) == 2
+    assert block.read(7, m.slot_tag_address(1, 200)) == 0xa800
+    assert all(block.read(node, m.REG_STATUS) & 2 == 0 for node in (4, 5, 6))
+
+
+def test_sparse_phase_alternates_every_egress_slot():
+    builder, model = built("workload")
+    t0 = builder.time.start[0]
+    for period in range(152, 156):
+        sent = {(e.port, (e.time - t0 - m.PERIOD * (period + 1) - m.EGRESS_OFFSET) // 2) for e in model.egress
+                if m.egress_time(t0, period, 16) <= e.time < m.egress_time(t0, period + 1, 0)}
+        assert sent == {(port, slot) for port in range(m.PORTS) for slot in range(16 + period % 4, m.SLOTS, 4)}
+
+
+def test_status_reads_check_every_bit():
+    builder, _ = built("idle")
+    status = [op for op in builder.scenario.ops if op.request.address == m.REG_STATUS and op.request.node >= 4]
+    assert len(status) == 4
+    assert all(op.mask == 0xFFFF and op.value_a == 0 for op in status)

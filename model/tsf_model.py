@@ -541,10 +541,15 @@ class Block:
             return 0 if out is None else 0x8000 | out
         raise ModelError(f"fabric register {address:#06x} is not specified")
 
+    def port_active(self, port):
+        """Some slot assigned in either page of the slot map or the slot tag."""
+        slice_ = self.slices[port]
+        return any(entry is not None for table in slice_.slot_map + slice_.slot_tag for entry in table)
+
     def _read_slice(self, port, address):
         slice_ = self.slices[port]
         if address == REG_STATUS:
-            return self.page << 2
+            return (int(self.port_active(port)) << 1) | (self.page << 2)
         names = {SLICE_BUS_ERRORS: "BUS_ERRORS", SLICE_CONTEXT_ERRORS: "CONTEXT_ERRORS",
                  SLICE_PARITY_ERRORS: "PARITY_ERRORS", SLICE_UNASSIGNED: "UNASSIGNED"}
         if address in names:
@@ -593,6 +598,7 @@ class Block:
             return ST_DONE
         port = node_port(node)
         slice_ = self.slices[port]
+        active = self.port_active(port)
         names = {SLICE_BUS_ERRORS: "BUS_ERRORS", SLICE_CONTEXT_ERRORS: "CONTEXT_ERRORS",
                  SLICE_PARITY_ERRORS: "PARITY_ERRORS", SLICE_UNASSIGNED: "UNASSIGNED"}
         if address in names:
@@ -620,6 +626,8 @@ class Block:
         elif address not in (REG_ID, REG_STATUS):
             raise ModelError(f"slice register {address:#06x} is not specified")
         self._changed(key, time, cause)
+        if self.port_active(port) != active:
+            self._changed(("reg", node, REG_STATUS), time, cause)
         return ST_DONE
 
     def _write_top(self, time, address, data, cause):

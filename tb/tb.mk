@@ -1,7 +1,7 @@
 # Top-level testbench runs, in Verilator and in the four-state simulator
 
 TB_BUILD := build/tb
-TB_RUNS := traffic switchover switch_faults jitter placement errors ring reset_core reset_ring idle workload
+TB_RUNS := traffic switchover switch_faults jitter placement errors ring reset_core reset_ring idle workload hold_off
 TB_PERIOD_NS := 0.953674
 TB_THREADS := 4
 
