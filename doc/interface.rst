@@ -309,8 +309,10 @@ Slice node (node 4 + slice number):
 ====================  ==============  ==========================================
 Address               Name            Contents
 ====================  ==============  ==========================================
-0x0001                STATUS          [0] walk busy, [1] port active,
-                                      [2] page of the current period
+0x0001                STATUS          [0] walk busy, [1] port active (a slot
+                                      assigned in either page of the slot
+                                      map or slot tag), [2] page of the
+                                      current period
 0x0002                BUS_ERRORS      Bus-rule errors
 0x0003                CONTEXT_ERRORS  Beats with a context at or above CONTEXTS
 0x0004                PARITY_ERRORS   Cells received with bad parity
