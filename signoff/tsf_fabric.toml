@@ -15,10 +15,18 @@ sdc = ["constraints/tsf_fabric.func.sdc"]
 name = "shift"
 sdc = ["constraints/tsf_fabric.shift.sdc"]
 
-# Memories
+# Memories: the calendars, and the slices' memories, which the bench runs around the fabric
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
 
 # Scan
 [[inserted]]
