@@ -87,7 +87,9 @@
   "spec": "doc/spec.rst",
   "model": "model/tsf_model.py",
   "macros": [
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {
