@@ -24,8 +24,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-clock_tree_synthesis -root_buf [setting cts.root_buffer] -buf_list [setting cts.buffers] \
-  -max_skew [setting cts.max_skew]
+clock_tree_synthesis -root_buf [setting cts.root_buffer] -buf_list [setting cts.buffers]
 
 # Register leaves below a clock net, through buffers and inverter pairs of the
 # tree but never through a clock gate
@@ -57,27 +56,46 @@ proc register_leaves {net} {
   return $leaves
 }
 
-# Each SRAM clock pin joins the nearest register leaf of the net it came from.
+# Each SRAM clock pin gets a copy of the nearest register leaf buffer of the
+# net it came from, fed from that buffer's input and placed at the pin. Hung on
+# the leaf net itself, the pins of a row of SRAMs made a wire of a hundred
+# microns that put them some 400 ps behind the registers.
+set dbu [$block getDbUnitsPerMicron]
 foreach {inst net} $sram_clocks {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
-  set best $net
+  set best ""
   set best_distance inf
   foreach leaf [register_leaves $net] {
     set driver [$leaf getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     lassign [$driver getAvgXY] found leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set best $leaf
+      set best [$driver getInst]
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts "[$inst getName]: clock from [$best getName]"
+  if {$best eq ""} {
+    $pin connect $net
+    puts "[$inst getName]: clock on [$net getName], which has no register leaf"
+    continue
+  }
+  set name "sram_clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+  set buffer [odb::dbInst_create $block [$best getMaster] $name]
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName]: clock from a copy of [$best getName], [format %.1f [expr {$best_distance / $dbu}]] um away"
 }
+global_connect
+detailed_placement
 
 # Constraints again, now with propagated clocks and port budgets from the
 # registers' mean arrival

@@ -162,7 +162,8 @@ def slice_plan(summary, settings):
 
     # Outline: the buffer row sets the width, the cell area the height
     pair_width = 2 * buffer_width + channel
-    core_width = up(4 * pair_width, SITE)
+    gap = floorplan.getfloat("pair_gap")
+    core_width = up(4 * pair_width + 3 * gap, SITE)
     width = up(core_width + 2 * margin, WIDTH_STEP)
     core_width = width - 2 * margin
     macro_area = sum(m["width"] * m["height"] for m in summary["macros"])
@@ -187,7 +188,7 @@ def slice_plan(summary, settings):
     for name, pair in zip(names, pairs):
         plan.place(pair[0], x, row_y, "MY", name)
         plan.place(pair[1], up(x + buffer_width + channel - core_x0, SITE) + core_x0, row_y, "R0", name)
-        x = up(x + pair_width - core_x0, SITE) + core_x0
+        x = up(x + pair_width + gap - core_x0, SITE) + core_x0
 
     # Client band: staging and slot map face each other beside the ingress pins,
     # the slot tag stands in the far corner beside the egress pins.
@@ -347,14 +348,15 @@ def fabric_plan(summary, settings, slice_record, top_settings, top_area):
     channel = floorplan.getfloat("pair_channel")
     width = calendars[0]["width"]
     pair_width = up(2 * width + channel, SITE)
-    x = core_x0 + down(core_x1 - core_x0 - 4 * pair_width, SITE)
+    pair_step = pair_width + up(floorplan.getfloat("pair_gap"), SITE)
+    x = core_x0 + down(core_x1 - core_x0 - 3 * pair_step - pair_width, SITE)
     y = core_y0 + down((core_y1 - core_y0 - calendars[0]["height"]) / 2, MACRO_STEP)
     calendar_x = x
     for port in range(4):
         pair = calendars[2 * port:2 * port + 2]
         plan.place(pair[0], x, y, "MY", f"calendar{port}")
         plan.place(pair[1], x + up(width + channel, SITE), y, "R0", f"calendar{port}")
-        x += pair_width
+        x += pair_step
 
     # Pins: each port under its slice's fabric pins, ring and clock on the left edge
     slice_width = layout["slice"]["width"]

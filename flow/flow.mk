@@ -26,6 +26,7 @@ pnr = mkdir -p $(BUILD)/$(1)/logs && cd $(PROJECT_DIR) && \
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_THREADS=$(FLOW_THREADS) SETTINGS=$(FLOW_DIR)/$(1).cfg \
 	NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) $(3) \
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(BUILD)/$(1)/logs/$(or $(4),$(2)).time \
 	$(PNR) -exit -no_splash -log $(BUILD)/$(1)/logs/$(or $(4),$(2)).log $(FLOW_DIR)/$(2).tcl
 
 # A stage reruns only when the content of its inputs changes: its stamp holds
@@ -85,7 +86,7 @@ $(BUILD)/%/3_power.odb: $(BUILD)/%/3_power.stamp
 	$(call pnr,$*,power)
 
 $(BUILD)/%/4_placed.stamp: $(BUILD)/%/3_power.odb $$(SDC_$$*) $(SDC_SHARED) $(FLOW_DIR)/place.tcl \
-		$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/common.tcl $$(VIEWS_$$*) FORCE
+		$(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/%.cfg $$(VIEWS_$$*) FORCE
 	$(stamp)
 
 $(BUILD)/%/4_placed.odb: $(BUILD)/%/4_placed.stamp
@@ -98,12 +99,65 @@ $(BUILD)/%/5_report.stamp: $(BUILD)/%/4_placed.odb $(BUILD)/%/1_netlist.json $$(
 $(BUILD)/%/5_report.json: $(BUILD)/%/5_report.stamp
 	$(call pnr,$*,report)
 
-# Picture of the placement, drawn by OpenROAD from the DEF and cut to 16 colours
+# Clock tree, routing and the final database of a partition
+$(BUILD)/%/6_cts.stamp: $(BUILD)/%/4_placed.odb $$(SDC_$$*) $(SDC_SHARED) $(FLOW_DIR)/cts.tcl \
+		$(FLOW_DIR)/common.tcl $(FLOW_DIR)/%.cfg FORCE
+	$(stamp)
+
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/6_cts.stamp
+	$(call pnr,$*,cts)
+
+$(BUILD)/%/7_global_route.stamp: $(BUILD)/%/6_cts.odb $$(SDC_$$*) $(SDC_SHARED) $(FLOW_DIR)/global_route.tcl \
+		$(FLOW_DIR)/common.tcl $(FLOW_DIR)/%.cfg FORCE
+	$(stamp)
+
+$(BUILD)/%/7_global_route.odb: $(BUILD)/%/7_global_route.stamp
+	$(call pnr,$*,global_route)
+
+$(BUILD)/%/8_route.stamp: $(BUILD)/%/7_global_route.odb $$(SDC_$$*) $(SDC_SHARED) $(FLOW_DIR)/route.tcl \
+		$(FLOW_DIR)/common.tcl $(FLOW_DIR)/%.cfg FORCE
+	$(stamp)
+
+$(BUILD)/%/8_route.odb: $(BUILD)/%/8_route.stamp
+	$(call pnr,$*,route)
+
+$(BUILD)/%/9_final.stamp: $(BUILD)/%/8_route.odb $$(SDC_$$*) $(SDC_SHARED) $(FLOW_DIR)/final.tcl \
+		$(FLOW_DIR)/common.tcl $(FLOW_DIR)/%.cfg FORCE
+	$(stamp)
+
+$(BUILD)/%/9_final.json: $(BUILD)/%/9_final.stamp
+	$(call pnr,$*,final)
+
+# GDS: the final DEF with the kit's cell layouts merged in. The SRAMs have no
+# layout in the kit, and their cells stay empty, as the open flow leaves them.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(BUILD)/%/final/gds.stamp: $(BUILD)/%/9_final.json $(FLOW_DIR)/gds.py FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(BUILD)/$*/final/$*.def $(FLOW_DIR)/gds.py | cut -c1-64; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/%/final/gds.done: $(BUILD)/%/final/gds.stamp
+	$(PYTHON) $(FLOW_DIR)/gds.py --def $(BUILD)/$*/final/$*.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+		--allow-empty '^fakeram' --out $(BUILD)/$*/final/$*.gds
+	touch $@
+
+# Pictures, drawn by OpenROAD from a stage's DEF and cut to 16 colours
+picture = mkdir -p $(BUILD)/$(1)/picture && cd $(BUILD)/$(1)/picture && \
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF=$(2) WIRES=$(3) IMAGE=$(BUILD)/$(1)/picture/$(4).png $(OPENROAD) -exit -no_splash $(FLOW_DIR)/picture.tcl && \
+	convert $(BUILD)/$(1)/picture/$(4).png -colors 16 PNG8:$(PROJECT_DIR)/runs/$(1)_$(4).png
+
 $(PROJECT_DIR)/runs/%_placed.png: $(BUILD)/%/5_report.json $(FLOW_DIR)/picture.tcl
-	mkdir -p $(BUILD)/$*/picture
-	cd $(BUILD)/$*/picture && QT_QPA_PLATFORM=offscreen LEVEL=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
-		IMAGE=$(BUILD)/$*/picture/placed.png $(OPENROAD) -exit -no_splash $(FLOW_DIR)/picture.tcl
-	convert $(BUILD)/$*/picture/placed.png -colors 16 PNG8:$@
+	$(call picture,$*,$(BUILD)/$*/4_placed.def,0,placed)
+
+$(PROJECT_DIR)/runs/%_cts.png: $(BUILD)/%/6_cts.odb $(FLOW_DIR)/picture.tcl
+	$(call picture,$*,$(BUILD)/$*/6_cts.def,0,cts)
+
+$(PROJECT_DIR)/runs/%_route.png: $(BUILD)/%/9_final.json $(FLOW_DIR)/picture.tcl
+	$(call picture,$*,$(BUILD)/$*/final/$*.def,1,route)
 
 # Views of a placed partition for the top: abstract LEF and one Liberty file a corner.
 # The top reads the slow and fast ones, sign-off the typical one too.
@@ -134,16 +188,23 @@ floorplan-$(1): $(BUILD)/$(1)/1_floorplan.odb
 place-$(1): $(BUILD)/$(1)/4_placed.odb
 layout-$(1): $(BUILD)/$(1)/5_report.json $(PROJECT_DIR)/runs/$(1)_placed.png check-floorplan-$(1)
 
+cts-$(1): $(BUILD)/$(1)/6_cts.odb $(PROJECT_DIR)/runs/$(1)_cts.png
+global-route-$(1): $(BUILD)/$(1)/7_global_route.odb
+route-$(1): $(BUILD)/$(1)/8_route.odb
+final-$(1): $(BUILD)/$(1)/final/gds.done $(PROJECT_DIR)/runs/$(1)_route.png
+
 # The placed netlist against the RTL, with scan held off
 equiv-placed-$(1): $(BUILD)/$(1)/4_placed.odb
 	$$(MAKE) equiv-$(1) EQUIV_NETLIST=build/$(1)/4_placed.v
 
-.PHONY: check-floorplan-$(1) floorplan-$(1) place-$(1) layout-$(1) equiv-placed-$(1)
+.PHONY: check-floorplan-$(1) floorplan-$(1) place-$(1) layout-$(1) equiv-placed-$(1) cts-$(1) \
+	global-route-$(1) route-$(1) final-$(1)
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
 
 place: $(foreach level,$(FLOW_LEVELS),place-$(level))
 layout: $(foreach level,$(FLOW_LEVELS),layout-$(level))
+final: final-tsf_slice final-tsf_fabric
 
-.PHONY: place layout
+.PHONY: place layout final
 .SECONDARY:

@@ -15,7 +15,7 @@ set first_overflow $::route_overflow
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin [setting route.setup_margin]
-repair_timing -hold -hold_margin [setting cts.hold_margin]
+repair_timing -hold -hold_margin [setting route.hold_margin]
 
 # Repaired cells are placed legally and their nets routed again.
 global_route -start_incremental
@@ -30,10 +30,17 @@ check_placement
 check_supplies
 check_constraints
 
-write_stage 7_global_route
-
 # Figures on a fresh route of the repaired design
 global_route_counted
 estimate_parasitics -global_routing
 stage_figures 7_global_route [dict create overflow $::route_overflow first_overflow $first_overflow \
   route_usage_pct $::route_usage]
+
+# Detailed routing starts only from a route with no overflow and with setup
+# within reach of the repair on extracted wires.
+set setup_wns [worst_slack -max -corner slow]
+if {$::route_overflow != 0 || $setup_wns < [setting route.least_setup_slack]} {
+  error "global route of $level has overflow $::route_overflow and setup WNS [format %.1f $setup_wns] ps"
+}
+
+write_stage 7_global_route

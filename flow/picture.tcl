@@ -1,4 +1,4 @@
-# Picture of the placed level, drawn from its DEF
+# Picture of a stage, drawn from its DEF
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
@@ -15,10 +15,11 @@ if {$::env(LEVEL) eq "tsf_top"} {
     read_lef $build/../$block/views/$block.lef
   }
 }
-read_def $build/4_placed.def
+read_def $::env(DEF)
 
-# Cells and macros without the straps, about 640 pixels across. Cells vanish
-# below a pixel a row, so a large outline gets a wider picture.
+# Cells and macros without the straps, and signal wires once routed, about
+# 640 pixels across. Cells vanish below a pixel a row, so a large outline gets
+# a wider picture.
 set block [ord::get_db_block]
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
 set resolution [expr {min($width / 640.0, 0.27)}]
@@ -27,11 +28,14 @@ set draw {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Shape Types/Routing/*" visible WIRES
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::fit
   save_image -resolution RESOLUTION IMAGE
 }
-gui::show [string map [list RESOLUTION $resolution IMAGE $::env(IMAGE)] $draw] false
+set wires [expr {$::env(WIRES) ? "true" : "false"}]
+gui::show [string map [list RESOLUTION $resolution IMAGE $::env(IMAGE) WIRES $wires] $draw] false

@@ -22,7 +22,11 @@ global_placement -timing_driven -density [setting place.density]
 # Scan chains
 source $flow_dir/scan_stitch.tcl
 
-# Legal placement and repair
+# Legal placement and repair. A partition gets a buffer on every port, which
+# sign-off asks for.
+if {[setting place.buffer_ports no] eq "yes"} {
+  buffer_ports
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -39,12 +43,5 @@ check_constraints
 
 write_stage 4_placed
 
-# Netlist for the equivalence check, without taps and other cells that have
-# no function
-set physical_only {}
-foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}]] {
-  if {[llength [get_lib_cells -quiet */$master]] == 0 && ![[[ord::get_db] findMaster $master] isBlock]} {
-    lappend physical_only $master
-  }
-}
-write_verilog -remove_cells $physical_only $build/4_placed.v
+# Netlist for the equivalence check
+write_netlist $build/4_placed.v

@@ -1,0 +1,36 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,commit
+tsf_fabric_place_0,tsf_fabric,place,66.9,0.0,-8.9,0,,2708.5,24.1,
+tsf_fabric_place_1,tsf_fabric,place,69.9,0.0,-8.0,0,,2649.8,34.5,
+tsf_fabric_cts_1,tsf_fabric,cts,1.9,0.0,-19.5,,,2985.6,38.9,
+tsf_fabric_cts_2,tsf_fabric,cts,33.9,0.0,6.1,,,2940.3,38.3,
+tsf_fabric_route_1,tsf_fabric,route,36.5,0.0,3.3,0,12,3023.7,39.4,
+tsf_fabric_route_2,tsf_fabric,route,55.1,0.0,-3.7,0,0,2961.3,38.6,
+tsf_fabric_route_3,tsf_fabric,route,56.3,0.0,9.7,0,0,2966.1,38.7,
+tsf_fabric_route_4,tsf_fabric,route,64.2,0.0,8.1,0,0,2962.4,38.6,
+tsf_fabric_place_2,tsf_fabric,place,51.6,0.0,0.2,0,,2826.4,36.8,
+tsf_fabric_cts_3,tsf_fabric,cts,32.1,0.0,6.2,,,2986.8,38.9,
+tsf_fabric_global_route_5,tsf_fabric,global_route,-3.5,-3.5,2.6,0,,3044.7,39.7,
+tsf_fabric_route_5,tsf_fabric,route,36.7,0.0,11.4,0,0,3042.7,39.7,
+tsf_fabric_cts_4,tsf_fabric,cts,51.3,0.0,6.1,,,3001.1,39.1,
+tsf_fabric_global_route_6,tsf_fabric,global_route,6.1,0.0,3.6,0,,3045.8,39.7,
+tsf_fabric_route_6,tsf_fabric,route,21.7,0.0,-0.0,0,0,3045.8,39.7,
+tsf_fabric_global_route_7,tsf_fabric,global_route,10.2,0.0,3.5,0,,3092.7,40.3,
+tsf_fabric_route_7,tsf_fabric,route,28.2,0.0,4.2,0,0,3092.7,40.3,
+tsf_slice_place_1,tsf_slice,place,32.6,0.0,-10.9,0,,6628.0,52.2,
+tsf_slice_cts_1,tsf_slice,cts,-206.8,-63733.7,6.6,,,7208.4,56.7,
+tsf_slice_route_1,tsf_slice,route,20.5,0.0,6.0,0,3,7286.1,57.3,
+tsf_slice_cts_2,tsf_slice,cts,-63.9,-6921.3,6.1,,,7108.9,55.9,
+tsf_slice_global_route_2,tsf_slice,global_route,-51.4,-3297.6,7.7,0,,7250.3,57.1,
+tsf_slice_route_2,tsf_slice,route,5.3,0.0,8.8,0,0,7286.7,57.3,
+tsf_slice_place_3,tsf_slice,place,36.0,0.0,-11.3,0,,6817.6,53.6,
+tsf_slice_cts_3,tsf_slice,cts,-32.2,-56.1,6.1,,,7208.8,56.7,
+tsf_slice_global_route_3,tsf_slice,global_route,-12.8,-22.3,3.8,0,,7319.3,57.6,
+tsf_slice_route_3,tsf_slice,route,10.8,0.0,6.4,0,0,7319.3,57.6,
+tsf_slice_cts_4,tsf_slice,cts,-19.8,-19.8,6.4,,,7197.3,56.6,
+tsf_slice_global_route_4,tsf_slice,global_route,4.1,0.0,5.0,0,,7352.1,57.9,
+tsf_slice_route_4,tsf_slice,route,4.7,0.0,5.2,0,0,7352.1,57.9,
+tsf_slice_global_route_5,tsf_slice,global_route,-0.1,-0.1,12.0,0,,7398.1,58.2,
+tsf_slice_route_5,tsf_slice,route,2.0,0.0,9.1,0,0,7398.1,58.2,
+tsf_top_place_0,tsf_top,place,-82.2,-193.0,-8.3,0,,648.9,4.9,
+tsf_top_place_1,tsf_top,place,85.3,0.0,-8.1,0,,633.5,3.8,
+tsf_top_place_2,tsf_top,place,130.4,0.0,-0.5,0,,608.5,3.6,
