@@ -31,3 +31,10 @@ set_input_delay {*}$ring -max $ring_boundary [get_ports {ring_in_* ring_rst_n}]
 set_input_delay {*}$ring -min 0 [get_ports {ring_in_* ring_rst_n}]
 set_output_delay {*}$ring -max $ring_boundary [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# Scan inputs into the ring clock's registers
+# scan_en and scan_in are timed against clk, but they only change between
+# shift and capture, never in functional use, and in shift both clocks run
+# at 10 ns. Their paths into ring_clk registers get one ring period, in place
+# of the one core period that bounds the synchronized crossings.
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]

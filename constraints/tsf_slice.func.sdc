@@ -46,3 +46,10 @@ set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports slice_id*]
 # A tied input has no hold check.
 set_false_path -hold -from [get_ports slice_id*]
+
+# Scan inputs into the ring clock's registers
+# scan_en and scan_in are timed against clk, but they only change between
+# shift and capture, never in functional use, and in shift both clocks run
+# at 10 ns. Their paths into ring_clk registers get one ring period, in place
+# of the one core period that bounds the synchronized crossings.
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]

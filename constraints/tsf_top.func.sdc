@@ -44,3 +44,10 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # The synchronizers' first stages take either value, so the resets have no hold check.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Scan inputs into the ring clock's registers
+# scan_en and scan_in are timed against clk, but they only change between
+# shift and capture, never in functional use, and in shift both clocks run
+# at 10 ns. Their paths into ring_clk registers get one ring period, in place
+# of the one core period that bounds the synchronized crossings.
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]

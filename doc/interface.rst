@@ -338,7 +338,8 @@ Address             Name           Contents
 0x0006 + q          COLLISIONS     Output q: cells lost to a lower input
 0x000a              PARITY_ERRORS  Calendar entries read with bad parity
 0x1000 + 0x200 p +  CALENDAR       Input p, page g, slot s: [15] assigned,
-0x100 g + s                        [1:0] output port
+0x100 g + s                        [1:0] output port (kept as written when
+                                   the entry is unassigned)
 ==================  =============  =======================================
 
 The slot map, slot tag and calendar are memories; a write to one half of a

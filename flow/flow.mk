@@ -14,7 +14,7 @@ FLOW_LEVELS := tsf_slice tsf_fabric tsf_top
 # project folder, since they source their shared part by a relative path.
 SDC_SHARED ?= $(PROJECT_DIR)/constraints/tsf_common.tcl
 define level_inputs
-NETLIST_$(1) ?= $(BUILD)/$(1)/synth/$(1).v
+NETLIST_$(1) ?= build/$(1)/synth/$(1).v
 SDC_$(1) ?= $(PROJECT_DIR)/constraints/$(1).func.sdc
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_inputs,$(level))))

@@ -400,3 +400,46 @@ def test_status_reads_check_every_bit():
     status = [op for op in builder.scenario.ops if op.request.address == m.REG_STATUS and op.request.node >= 4]
     assert len(status) == 4
     assert all(op.mask == 0xFFFF and op.value_a == 0 for op in status)
+
+
+def test_every_loser_of_a_three_way_collision_is_counted():
+    block = started()
+    assign(block, 0, 20, [110], 0, tag=20)
+    assign(block, 2, 21, [110], 0)
+    assign(block, 3, 22, [110], 0)
+    assign(block, 1, 23, [112], 1, tag=23)
+    assign(block, 2, 24, [112], 1)
+    arm(block)
+    block.run(T0 + 4 * m.PERIOD)
+    for port, ctx in ((0, 20), (2, 21), (3, 22), (1, 23)):
+        cell(block, m.close_time(T0, 4, 110) - 10 - port, port, ctx, 0)
+    block.run(T0 + 7 * m.PERIOD)
+    assert [(e.port, e.cell.port) for e in block.egress] == [(0, 0), (1, 1)]
+    assert block.fabric_counters[m.FABRIC_COLLISIONS + 0] == 2
+    assert block.fabric_counters[m.FABRIC_COLLISIONS + 1] == 0
+
+
+def test_calendar_reads_back_only_assigned_and_port():
+    block = started()
+    block.write(block.now, m.NODE_FABRIC, m.calendar_address(1, 1, 12), 0xFFFF)
+    block.write(block.now, m.NODE_FABRIC, m.calendar_address(3, 1, 14), 0x7FFC)
+    assert block.read(m.NODE_FABRIC, m.calendar_address(1, 1, 12)) == 0x8003
+    assert block.read(m.NODE_FABRIC, m.calendar_address(3, 1, 14)) == 0x0000
+
+
+def test_errors_cover_every_input_and_output():
+    builder, model = built("errors")
+    assert all(model.fabric_counters[m.FABRIC_PAGE_ERRORS + port] for port in range(m.PORTS))
+    assert all(model.fabric_counters[m.FABRIC_COLLISIONS + port] for port in range(m.PORTS))
+
+
+def test_hold_off_inputs_hold_sixteen_entries_with_their_output_unused():
+    builder, _ = built("hold_off")
+    for page, inputs in ((1, (1, 3)), (0, (0, 2))):
+        words = builder.desired_words(page)
+        calendar = {address: value for (node, address), value in words.items() if node == m.NODE_FABRIC}
+        for port in inputs:
+            entries = [value for address, value in calendar.items()
+                       if (address - m.FABRIC_CALENDAR) >> 9 == port and value & 0x8000]
+            assert len(entries) == 16
+            assert all(value & 3 != port for value in calendar.values())
