@@ -83,9 +83,11 @@ foreach {inst net} $sram_clocks {
     puts "[$inst getName]: clock on [$net getName], which has no register leaf"
     continue
   }
-  set name "sram_clock_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
-  set buffer [odb::dbInst_create $block [$best getMaster] $name]
-  set branch [odb::dbNet_create $block $name]
+  # The buffer and its net get different names, since a Verilog netlist
+  # written from the database puts instances and nets in one name space.
+  set name "[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]"
+  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$name"]
+  set branch [odb::dbNet_create $block "sram_clock_$name"]
   $branch setSigType CLOCK
   [$buffer findITerm A] connect [[$best findITerm A] getNet]
   [$buffer findITerm Y] connect $branch

@@ -34,3 +34,12 @@ tsf_slice_route_5,tsf_slice,route,2.0,0.0,9.1,0,0,7398.1,58.2,
 tsf_top_place_0,tsf_top,place,-82.2,-193.0,-8.3,0,,648.9,4.9,
 tsf_top_place_1,tsf_top,place,85.3,0.0,-8.1,0,,633.5,3.8,
 tsf_top_place_2,tsf_top,place,130.4,0.0,-0.5,0,,608.5,3.6,
+tsf_slice_place_6,tsf_slice,place,23.5,0.0,-10.1,0,,6680.0,48.7,
+tsf_slice_cts_6,tsf_slice,cts,-7.5,-19.0,6.3,,,7135.0,52.0,
+tsf_slice_global_route_6,tsf_slice,global_route,-0.3,-0.3,7.3,0,,7325.3,53.4,
+tsf_slice_route_6,tsf_slice,route,-9.7,-52.3,7.2,0,0,7325.3,53.4,
+tsf_fabric_place_8,tsf_fabric,place,51.6,0.0,0.2,0,,2826.4,36.8,
+tsf_fabric_cts_8,tsf_fabric,cts,32.9,0.0,6.1,,,2999.1,39.1,
+tsf_fabric_global_route_8,tsf_fabric,global_route,25.3,0.0,7.3,0,,3108.1,40.5,
+tsf_fabric_route_8,tsf_fabric,route,33.6,0.0,6.4,0,0,3108.1,40.5,
+tsf_top_place_3,tsf_top,place,135.9,0.0,-0.2,0,,606.0,3.6,
