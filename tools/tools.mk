@@ -8,6 +8,9 @@ PNR := laypnr -threads $(TOOL_THREADS)
 SIM_VERILATOR := verilator
 SIM_POPPY := poppy
 EQUIV := eqcheck
+
+# Hooks that the layout stages source
+export ROUTE_REPAIR_HOOK := $(CURDIR)/tools/hooks/route_repair.tcl
 TOOL_VERSIONS = $(shell $(SYNTH) --version; $(EQUIV) --version)
 
 # Slow-corner libraries
