@@ -15,6 +15,11 @@ file delete -force $build/8_route_drc.rpt
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -output_drc $build/8_route_drc.rpt
 
+# Repair on the routed wires, from a hook of the tool layer when it gives one
+if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
+  source $::env(ROUTE_REPAIR_HOOK)
+}
+
 # Antennas after the router's own cure
 set antenna_nets [check_antennas]
 check_placement

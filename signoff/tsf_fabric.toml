@@ -150,3 +150,32 @@ output_ns = [0.0, 5.5]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Crossings between clk and ring_clk inside the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.core_busy_q", "u_node.reset_pending", "u_node.u_core_reset_sync.second_stage"]
+reason = "single-bit flags between the ring node's two sides, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.u_response_fifo.write_gray", "u_node.u_response_fifo.read_gray", "u_node.u_request_fifo.write_gray", "u_node.u_request_fifo.read_gray"]
+gated_by = ["u_node.u_core_reset_sync.second_stage", "u_node.u_core_reset_seen_sync.second_stage"]
+reason = "Gray-coded FIFO pointers, one bit changing a step, into two-flop synchronizers that the node's reset handshake clears on both sides"
+
+[[crossing]]
+scheme = "other"
+from = ["u_node.ring_out_data"]
+to = ["scan_out"]
+reason = "the ring_clk scan chain ends on a ring output flop; scan_out is read only in shift, where the tester runs both clocks at 10 ns from one source"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.u_response_fifo.words", "u_node.u_request_fifo.words"]
+reason = "a FIFO word is read only after the write pointer that covers it has crossed through its synchronizer"
+
+# Sideband bits that the crossbar does not read
+[[allow]]
+what = "unread_input"
+names = ["in0_side[2]", "in0_side[3]", "in0_side[4]", "in0_side[5]", "in0_side[6]", "in0_side[7]", "in1_side[2]", "in1_side[3]", "in1_side[4]", "in1_side[5]", "in1_side[6]", "in1_side[7]", "in2_side[2]", "in2_side[3]", "in2_side[4]", "in2_side[5]", "in2_side[6]", "in2_side[7]", "in3_side[2]", "in3_side[3]", "in3_side[4]", "in3_side[5]", "in3_side[6]", "in3_side[7]"]
+reason = "the beat number and the five zero bits of each input's sideband carry nothing the crossbar needs, since it counts beats itself; the bits stay on the port so that both directions share one sideband format"

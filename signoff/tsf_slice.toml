@@ -170,3 +170,37 @@ output_ns = [0.0, 5.5]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Crossings between clk and ring_clk, all inside the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.core_busy_q", "u_ring_node.reset_pending", "u_ring_node.u_core_reset_sync.second_stage"]
+reason = "single-bit flags between the ring node's two sides, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.u_response_fifo.write_gray", "u_ring_node.u_response_fifo.read_gray", "u_ring_node.u_request_fifo.write_gray", "u_ring_node.u_request_fifo.read_gray"]
+gated_by = ["u_ring_node.u_core_reset_sync.second_stage", "u_ring_node.u_core_reset_seen_sync.second_stage"]
+reason = "Gray-coded FIFO pointers, one bit changing a step, into two-flop synchronizers that the node's reset handshake clears on both sides"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.u_request_fifo.words"]
+to = ["scan_out"]
+reason = "the ring_clk scan chain ends on a request FIFO word; scan_out is read only in shift, where the tester runs both clocks at 10 ns from one source"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.u_response_fifo.words", "u_ring_node.u_request_fifo.words"]
+reason = "a FIFO word is read only after the write pointer that covers it has crossed through its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied at the top and never changes while either clock runs"
+
+# Sideband bits that the egress does not read
+[[allow]]
+what = "unread_input"
+names = ["frx_side[2]", "frx_side[3]", "frx_side[4]", "frx_side[5]", "frx_side[6]", "frx_side[7]"]
+reason = "the beat number and the five zero bits of the received sideband carry nothing the egress needs, since it counts beats itself; the bits stay on the port so that both directions share one sideband format"

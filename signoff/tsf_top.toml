@@ -117,3 +117,39 @@ load_ff = 4.0
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Crossings between clk and ring_clk inside the ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.core_busy_q", "u_node.reset_pending", "u_node.u_core_reset_sync.second_stage"]
+reason = "single-bit flags between the ring node's two sides, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.u_response_fifo.write_gray", "u_node.u_response_fifo.read_gray", "u_node.u_request_fifo.write_gray", "u_node.u_request_fifo.read_gray"]
+gated_by = ["u_node.u_core_reset_sync.second_stage", "u_node.u_core_reset_seen_sync.second_stage"]
+reason = "Gray-coded FIFO pointers, one bit changing a step, into two-flop synchronizers that the node's reset handshake clears on both sides"
+
+[[crossing]]
+scheme = "other"
+from = ["u_node.u_request_fifo.words"]
+to = ["scan_out"]
+reason = "the ring_clk scan chain ends on a request FIFO word; scan_out is read only in shift, where the tester runs both clocks at 10 ns from one source"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.u_response_fifo.words", "u_node.u_request_fifo.words"]
+reason = "a FIFO word is read only after the write pointer that covers it has crossed through its synchronizer"
+
+# Resets at the pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives the resets directly in shift"
