@@ -159,14 +159,18 @@ $(PROJECT_DIR)/runs/%_cts.png: $(BUILD)/%/6_cts.odb $(FLOW_DIR)/picture.tcl
 $(PROJECT_DIR)/runs/%_route.png: $(BUILD)/%/9_final.json $(FLOW_DIR)/picture.tcl
 	$(call picture,$*,$(BUILD)/$*/final/$*.def,1,route)
 
-# Views of a placed partition for the top: abstract LEF and one Liberty file a corner.
-# The top reads the slow and fast ones, sign-off the typical one too.
+# Views of a routed partition for the top: abstract LEF and one Liberty file a corner,
+# each corner in a session of its own. The top reads the slow and fast ones,
+# sign-off the typical one too.
 VIEW_LEFS = $(BUILD)/tsf_slice/views/tsf_slice.lef $(BUILD)/tsf_fabric/views/tsf_fabric.lef
 VIEWS_tsf_top = $(foreach block,tsf_slice tsf_fabric,$(BUILD)/$(block)/views/$(block).lef \
 	$(BUILD)/$(block)/views/$(block)_slow.lib $(BUILD)/$(block)/views/$(block)_fast.lib)
 
 define view_rules
-$(BUILD)/$(1)/views/views.stamp: $(BUILD)/$(1)/4_placed.odb $(FLOW_DIR)/views.tcl $(FLOW_DIR)/common.tcl FORCE
+$(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef: $(BUILD)/$(1)/9_final.json ;
+
+$(BUILD)/$(1)/views/views.stamp: $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).spef $(FLOW_DIR)/views.tcl \
+		$(FLOW_DIR)/common.tcl FORCE
 	$$(stamp)
 
 $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/views.stamp
@@ -204,7 +208,73 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_targets,$(level))))
 
 place: $(foreach level,$(FLOW_LEVELS),place-$(level))
 layout: $(foreach level,$(FLOW_LEVELS),layout-$(level))
-final: final-tsf_slice final-tsf_fabric
+final: final-tsf_slice final-tsf_fabric final-tsf_top
 
 .PHONY: place layout final
 .SECONDARY:
+
+# The top from its grid to the GDS. Its stages run the partitions' scripts, or
+# wrap them, with the settings of tsf_top_route.cfg, and these rules come ahead
+# of the pattern rules above.
+TOP_DIR := $(BUILD)/tsf_top
+TOP_SETTINGS := $(FLOW_DIR)/tsf_top_route.cfg
+TOP_INPUTS = $(SDC_tsf_top) $(SDC_SHARED) $(FLOW_DIR)/common.tcl $(TOP_SETTINGS) $(FLOW_DIR)/top_boundary.tcl \
+	$(VIEWS_tsf_top)
+top_pnr = $(call pnr,tsf_top,$(1),SETTINGS=$(TOP_SETTINGS))
+
+$(TOP_DIR)/3_power.stamp: $(TOP_DIR)/2_scan.odb $(FLOW_DIR)/top_power.tcl $(FLOW_DIR)/common.tcl \
+		$(FLOW_DIR)/tsf_top.cfg $(TOP_SETTINGS) $(FLOW_DIR)/tsf_top.bumps FORCE
+	$(stamp)
+
+$(TOP_DIR)/3_power.odb: $(TOP_DIR)/3_power.stamp
+	$(call pnr,tsf_top,top_power)
+
+$(TOP_DIR)/6_cts.stamp: $(TOP_DIR)/4_placed.odb $(FLOW_DIR)/top_cts.tcl $(TOP_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_DIR)/6_cts.odb: $(TOP_DIR)/6_cts.stamp
+	$(call top_pnr,top_cts)
+
+$(TOP_DIR)/7_global_route.stamp: $(TOP_DIR)/6_cts.odb $(FLOW_DIR)/top_global_route.tcl $(FLOW_DIR)/global_route.tcl \
+		$(TOP_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_DIR)/7_global_route.odb: $(TOP_DIR)/7_global_route.stamp
+	$(call top_pnr,top_global_route)
+
+$(TOP_DIR)/8_route.stamp: $(TOP_DIR)/7_global_route.odb $(FLOW_DIR)/top_route.tcl $(FLOW_DIR)/route.tcl \
+		$(TOP_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_DIR)/8_route.odb: $(TOP_DIR)/8_route.stamp
+	$(call top_pnr,top_route)
+
+$(TOP_DIR)/9_final.stamp: $(TOP_DIR)/8_route.odb $(FLOW_DIR)/top_final.tcl $(FLOW_DIR)/final.tcl $(TOP_INPUTS) FORCE
+	$(stamp)
+
+$(TOP_DIR)/9_final.json: $(TOP_DIR)/9_final.stamp
+	$(call top_pnr,top_final)
+
+# GDS of the top: the partitions' own GDS go in beside the kit's cells.
+PARTITION_GDS := $(BUILD)/tsf_slice/final/tsf_slice.gds $(BUILD)/tsf_fabric/final/tsf_fabric.gds
+
+$(TOP_DIR)/final/gds.stamp: $(TOP_DIR)/9_final.json $(FLOW_DIR)/gds.py $(BUILD)/tsf_slice/final/gds.done \
+		$(BUILD)/tsf_fabric/final/gds.done FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(TOP_DIR)/final/tsf_top.def $(FLOW_DIR)/gds.py $(VIEW_LEFS) $(PARTITION_GDS) | cut -c1-64; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP_DIR)/final/gds.done: $(TOP_DIR)/final/gds.stamp
+	$(PYTHON) $(FLOW_DIR)/gds.py --def $(TOP_DIR)/final/tsf_top.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(VIEW_LEFS) --gds $(CELL_GDS) $(PARTITION_GDS) \
+		--out $(TOP_DIR)/final/tsf_top.gds
+	touch $@
+
+# A top-level wire crosses a partition only upright on M7, so every horizontal
+# one runs in a channel.
+check-crossings-tsf_top: $(TOP_DIR)/9_final.json
+	$(PYTHON) $(FLOW_DIR)/check_crossings.py --def $(TOP_DIR)/final/tsf_top.def --lef $(VIEW_LEFS)
+
+final-tsf_top: check-crossings-tsf_top
+
+.PHONY: check-crossings-tsf_top

@@ -1,15 +1,17 @@
-# Views of a placed partition for the top: its abstract and one corner's timing model
+# Views of a routed partition for the top: its abstract and one corner's timing model
 
 source $::env(FLOW_DIR)/common.tcl
 
 # The views leave the port drivers out, which would otherwise count into every arc.
+# The scan paths into ring_clk stay in, as sign-off times them.
 set ::no_port_drivers 1
+set ::clock_tree_built 1
+set ::keep_scan_ring_paths 1
 set corner $::env(VIEW_CORNER)
 read_timing_libraries $corner
-read_db $build/4_placed.odb
+read_db $build/final/$level.odb
 read_constraints
-set_routing_layers -signal [setting route.min_layer]-[setting route.max_layer]
-estimate_parasitics -placement
+read_spef -corner $corner $build/final/$level.spef
 
 file mkdir $build/views
 write_timing_model -corner $corner -library_name ${level}_$corner $build/views/${level}_$corner.lib

@@ -43,3 +43,24 @@ tsf_fabric_cts_8,tsf_fabric,cts,32.9,0.0,6.1,,,2999.1,39.1,
 tsf_fabric_global_route_8,tsf_fabric,global_route,25.3,0.0,7.3,0,,3108.1,40.5,
 tsf_fabric_route_8,tsf_fabric,route,33.6,0.0,6.4,0,0,3108.1,40.5,
 tsf_top_place_3,tsf_top,place,135.9,0.0,-0.2,0,,606.0,3.6,
+tsf_top_place_4,tsf_top,place,143.0,0.0,12.6,0,,616.5,3.6,
+tsf_top_cts_4,tsf_top,cts,-76.9,-370.3,-63.7,,,628.6,3.7,
+tsf_top_global_route_4,tsf_top,global_route,-71.8,-261.8,-63.4,0,,671.1,4.0,
+tsf_top_cts_5,tsf_top,cts,109.9,0.0,-22.8,,,626.2,3.7,
+tsf_top_global_route_5,tsf_top,global_route,104.4,0.0,-10.2,0,,656.5,3.9,
+tsf_top_cts_6,tsf_top,cts,75.2,0.0,-9.3,,,630.5,3.7,
+tsf_top_global_route_6,tsf_top,global_route,88.8,0.0,0.1,0,,656.8,3.9,
+tsf_top_place_7,tsf_top,place,142.6,0.0,12.6,0,,619.5,3.7,
+tsf_top_cts_7,tsf_top,cts,79.4,0.0,-18.8,,,635.3,3.8,
+tsf_top_global_route_7,tsf_top,global_route,74.1,0.0,-14.6,0,,661.9,3.9,
+tsf_top_route_7,tsf_top,route,86.9,0.0,-9.6,0,0,661.9,3.9,
+tsf_top_cts_8,tsf_top,cts,77.1,0.0,-5.6,,,626.4,3.7,
+tsf_top_global_route_8,tsf_top,global_route,75.8,0.0,0.5,0,,656.2,3.9,
+tsf_top_route_8,tsf_top,route,88.2,0.0,3.3,0,0,656.2,3.9,
+tsf_top_cts_9,tsf_top,cts,52.8,0.0,3.2,,,627.9,3.7,
+tsf_top_global_route_9,tsf_top,global_route,57.3,0.0,6.8,0,,657.9,3.9,
+tsf_top_route_9,tsf_top,route,70.6,0.0,9.0,0,0,657.9,3.9,
+tsf_top_route_10,tsf_top,route,70.6,0.0,9.0,0,0,657.9,3.9,
+tsf_top_cts_11,tsf_top,cts,45.7,0.0,6.0,,,629.3,3.7,
+tsf_top_global_route_11,tsf_top,global_route,49.9,0.0,6.5,0,,657.2,3.9,
+tsf_top_route_11,tsf_top,route,63.6,0.0,10.4,0,0,657.2,3.9,

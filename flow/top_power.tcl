@@ -1,0 +1,116 @@
+# Taps and power grid of the top, up to M9 and the bumps
+
+source $::env(FLOW_DIR)/common.tcl
+
+set settings [dict merge $settings [read_settings $flow_dir/tsf_top_route.cfg]]
+read_db $build/2_scan.odb
+set block [ord::get_db_block]
+
+# Fabric onto the M4 tracks
+# The fabric's left-edge pins are on M4, and the band starts off the top's M4
+# track grid, so the router would find no way into them. The fabric moves up
+# by less than one M4 pitch, which leaves both channels within 48 nm of the
+# plan and keeps its M5 pins on their tracks.
+set fabric [$block findInst u_fabric]
+set pin_box [[$fabric findITerm clk] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] origin count step
+set shift [expr {($origin - $pin_y) % $step}]
+lassign [$fabric getLocation] fabric_x fabric_y
+set status [$fabric getPlacementStatus]
+$fabric setPlacementStatus PLACED
+$fabric setLocation $fabric_x [expr {$fabric_y + $shift}]
+$fabric setPlacementStatus $status
+puts "fabric moved up by $shift database units onto the M4 tracks"
+
+# Taps
+set halo [setting floorplan.halo]
+tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -distance [setting power.tap_distance] -halo_width_x $halo -halo_width_y $halo
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Channel grid: rails on M1 and M2, straps on M5 and M6, as in the partitions
+set pitch [setting power.strap_pitch]
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -offset 0.513 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Die grid: M7 straps take the partitions' M6 pins, M8 and M9 carry the bump
+# current. Every via above M6 gets a cut pitch, since the default via arrays
+# break the kit's cut spacing.
+set upper_width [setting power.upper_width]
+set upper_pitch [setting power.upper_pitch]
+set upper_offset [setting power.upper_offset]
+set upper_spacing [expr {$upper_pitch / 2 - $upper_width}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch [expr {2 * $pitch}] -offset 1.0 \
+  -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch \
+  -offset $upper_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch \
+  -offset $upper_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [setting power.block_cells]
+add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+check_supplies
+
+# Every bump point must land on an M9 strap of its own net.
+set dbu [$block getDbUnitsPerMicron]
+set strap_boxes [dict create]
+foreach net_name {VDD VSS} {
+  set boxes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  dict set strap_boxes $net_name $boxes
+}
+set bump_file [open $flow_dir/[setting power.bumps]]
+set points 0
+set misses 0
+foreach line [split [read $bump_file] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  lassign $line net_name layer x y
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  set found 0
+  foreach box [dict get $strap_boxes $net_name] {
+    lassign $box x0 y0 x1 y1
+    if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+      set found 1
+      break
+    }
+  }
+  incr points
+  if {!$found} {
+    puts "bump point off its strap: $line"
+    incr misses
+  }
+}
+close $bump_file
+if {$misses > 0} {
+  error "$misses of $points bump points miss the M9 straps of their net"
+}
+puts "bumps: $points points on the M9 straps"
+
+write_stage 3_power
