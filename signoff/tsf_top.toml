@@ -1,4 +1,4 @@
-include = "signoff/tsf_top.limits.toml"
+include = ["signoff/tsf_top.limits.toml", "signoff/tsf_top.power.toml"]
 design = "design.json"
 patience = 4
 
