@@ -1,7 +1,7 @@
 # Neepawa-TSF
 LEVELS := tsf_slice tsf_fabric tsf_top
 
-.PHONY: all ci check-floorplan-bad signoff-early
+.PHONY: all ci check-floorplan-bad signoff-early signoff
 
 all: layout
 
@@ -31,3 +31,13 @@ signoff-early: place
 	signoff run signoff/tsf_slice.toml --early build/tsf_slice/4_placed.def --out build/signoff/tsf_slice.early
 	signoff run signoff/tsf_fabric.toml --early build/tsf_fabric/4_placed.def --out build/signoff/tsf_fabric.early
 	signoff run signoff/tsf_top.toml --early build/tsf_top/4_placed.def --out build/signoff/tsf_top.early
+
+# Whole sign-off: every level from its RTL to GDS, one sign-off run at a time
+# (partitions first, since the top's levels check reads their verdicts), then
+# the project's own checks of what sign-off does not measure
+signoff: final
+	signoff run signoff/tsf_slice.toml
+	signoff run signoff/tsf_fabric.toml
+	signoff run signoff/tsf_top.toml
+	$(MAKE) check-reset-x $(addprefix check-scan-shift-,$(SCAN_SHIFT_LEVELS))
+
