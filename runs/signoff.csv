@@ -1,4 +1,20 @@
 name,figure,value
+tsf_fabric,bench_egress_gbps,1073.74
+tsf_fabric,bench_window_from_ns,77682.5
+tsf_fabric,bench_window_to_ns,79635.6
+tsf_fabric,cell_area_um2,3050.49
+tsf_fabric,core_area_um2,10482.7
+tsf_fabric,die_area_um2,11715.3
+tsf_fabric,excepted_endpoints,2595
+tsf_fabric,exceptions,7
+tsf_fabric,hold_slack_ns,0.004536
+tsf_fabric,max_delays_ns,10.9537
+tsf_fabric,period_ns,0.953674
+tsf_fabric,power_mw,33.4591
+tsf_fabric,setup_slack_ns,0.037856
+tsf_fabric,synth_cells,12608
+tsf_fabric,timed_endpoints,31834
+tsf_fabric,wire_length_um,185192
 tsf_slice,bench_egress_gbps,1073.74
 tsf_slice,bench_window_from_ns,77682.5
 tsf_slice,bench_window_to_ns,79635.6
