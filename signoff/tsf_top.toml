@@ -132,9 +132,9 @@ reason = "Gray-coded FIFO pointers, one bit changing a step, into two-flop synch
 
 [[crossing]]
 scheme = "other"
-from = ["u_node.u_request_fifo.words"]
+from = ["u_node.ring_out_data", "u_fabric.scan_out", "u_slice*.scan_out"]
 to = ["scan_out"]
-reason = "the ring_clk scan chain ends on a request FIFO word; scan_out is read only in shift, where the tester runs both clocks at 10 ns from one source"
+reason = "the ring_clk scan chains of the top and of each partition end on ring_clk flops; scan_out is read only in shift, where the tester runs both clocks at 10 ns from one source"
 
 [[crossing]]
 scheme = "qualified"

@@ -13,10 +13,10 @@ and placed four times), a fabric partition (`tsf_fabric`) and the top
 
 ![Top level, routed: four slices, the fabric band and the top's region at its left](runs/tsf_top_route.png)
 
-**Status: not signed off.** The slice partition passes a whole sign-off run (SIGNOFF PASS). The
-fabric and the top are routed to GDS, and their whole sign-off runs are the
-next step; what is known to be open is listed at the end and in
-`signoff/pending`. The figures below come from the layout and sign-off runs
+**Status: not signed off.** The slice partition passes a whole sign-off run
+(SIGNOFF PASS). The fabric passes every check but its mutant draw, which
+stays open at 25 of 30 (SIGNOFF OPEN). The top is routed to GDS; what is
+known to be open is listed at the end and in `signoff/pending`. The figures below come from the layout and sign-off runs
 named in the table, on commit 5d9346d unless the row says otherwise.
 
 ## Targets and results
@@ -24,7 +24,7 @@ named in the table, on commit 5d9346d unless the row says otherwise.
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock, slow corner (SS, 0.63 V, 100 C) | 953.674 ps, 29/8 ps uncertainty, 5% OCV | slice setup +7.7 ps, hold +11.1 ps (sign-off) | whole sign-off of `tsf_slice_route_7` |
-| | | fabric setup +33.6 ps, hold +9.6 ps (flow) | `tsf_fabric_route_9` |
+| | | fabric setup +37.9 ps, hold +4.5 ps (sign-off) | whole sign-off of `tsf_fabric_route_9` |
 | | | top setup +63.6 ps, hold +10.4 ps (flow, partitions by their views) | `tsf_top_route_11` |
 | Throughput, full load on four ports | 1073.74 Gb/s | 1073.74 Gb/s | testbench run `workload` |
 | Cells per level (synthesis, CONTEXTS = 32) | slice 21,000, fabric 19,000, top 8,500 (estimates) | slice 30,970, fabric 12,608, top 1,965 | `make synth` |
@@ -32,7 +32,7 @@ named in the table, on commit 5d9346d unless the row says otherwise.
 | Utilization, routed | slice 53%, fabric 46% | slice 53.5%, fabric 40.5% (open) | `tsf_slice_route_7`, `tsf_fabric_route_9` |
 | Channels between partitions | at most 12 um | 10.8 um | `tsf_top_route_11` |
 | SLVT share | at most 28% of cells | 0.0% in synthesis at every level | `make synth` |
-| Static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.68% | whole sign-off of `tsf_slice_route_7` |
+| Static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.68%, fabric 0.51% | whole sign-offs of `tsf_slice_route_7` and `tsf_fabric_route_9` |
 | Workload power, slice | (no limit) | 55.5 mW, 47.8 mW of it the memories' stated power | whole sign-off of `tsf_slice_route_7` |
 | Standard-cell power with no slot assigned | at most 15% of full load | not measured yet | |
 | Mutants | 26 of 30, 14 of 20 control | slice and top pass; fabric 25 of 30 (open) | CI, `signoff --only mutants` |
@@ -101,8 +101,7 @@ and Python 3.
 * Cell counts are well over the plan's estimates at the slice (30,970 against
   21,000 at CONTEXTS = 32, the nearest of 32 to 64), and under them at the
   fabric and top. Nothing was padded or cut.
-* Whole sign-off runs of the fabric and the top, flat timing across the
-  levels, the idle power ratio, the top's port buffers (2,126 client-bus
+* The top's whole sign-off run, flat timing across the levels, the idle power ratio, the top's port buffers (2,126 client-bus
   ports run straight into the slices), and `make signoff` are not done yet.
 * The four-state reset check fails on the placed netlists' `scan_out`, which
   the chains leave on registers without reset (`tests/reset_x/README.rst`).
