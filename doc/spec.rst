@@ -853,3 +853,11 @@ Every variant fails as expected. Each counterexample is a testbench case:
      - liveness of every request answered
      - A write to the active page and a write during the lock each get one
        response, with retry.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 1204f05. From there on an RTL change needs a
+reason from a report, a review or a failing test, and coverage (99.1% of
+lines and 98.6% of branches, 90% required) runs in CI with the other
+function checks.

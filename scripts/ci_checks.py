@@ -24,7 +24,7 @@ CHECKS = [
     ("lock", "signoff lock"),
     ("model-tests", "python3 -m pytest -q -p no:cacheprovider model/test_tsf_model.py"),
     ("vectors-current", "make -s vectors >/dev/null && git diff --exit-code --stat -- tb/vectors"),
-    *[(f"function-{level}", signoff(level, "lock,design,bench,mutants", f"{level}-function")) for level in LEVELS],
+    *[(f"function-{level}", signoff(level, "lock,design,bench,mutants,coverage", f"{level}-function")) for level in LEVELS],
     *[(f"place-{level}", f"make -s place-{level}") for level in LEVELS],
     ("equiv-tsf_slice-placed", "make -s equiv-placed-tsf_slice"),
     ("floorplan-check-tsf_slice", "make -s check-floorplan-tsf_slice"),

@@ -19,6 +19,9 @@ stays open at 25 of 30 (SIGNOFF OPEN). The top is routed to GDS; what is
 known to be open is listed at the end and in `signoff/pending`. The figures below come from the layout and sign-off runs
 named in the table, on commit 5d9346d unless the row says otherwise.
 
+The RTL is frozen at commit 1204f05: a later RTL change needs a reason from a
+report, a review or a failing test.
+
 ## Targets and results
 
 | Target | Specification | Measured | Run |
@@ -46,7 +49,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the lock comparison, the reference model's unit tests, the
-function checks of the sign-off command (design, bench and mutants) on each
+function checks of the sign-off command (design, bench, mutants and coverage) on each
 level, synthesis and placement of every level, the equivalence proof of the
 placed slice, the floorplan check (and its rejection of a bad placement),
 and early sign-off of every level. Other targets:
@@ -105,4 +108,3 @@ and Python 3.
   ports run straight into the slices), and `make signoff` are not done yet.
 * The four-state reset check fails on the placed netlists' `scan_out`, which
   the chains leave on registers without reset (`tests/reset_x/README.rst`).
-* The RTL is not frozen yet.
