@@ -13,6 +13,7 @@ all: layout
 -include model/model.mk
 -include tests/reset_x/reset_x.mk
 -include tests/scan_shift/scan_shift.mk
+-include scripts/flat_timing/flat_timing.mk
 
 # Continuous integration
 ci:
@@ -40,4 +41,5 @@ signoff: final
 	signoff run signoff/tsf_fabric.toml
 	signoff run signoff/tsf_top.toml
 	$(MAKE) check-reset-x $(addprefix check-scan-shift-,$(SCAN_SHIFT_LEVELS))
+	$(MAKE) -j3 check-flat-timing
 

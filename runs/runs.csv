@@ -63,6 +63,6 @@ tsf_top_route_9,tsf_top,route,70.6,0.0,9.0,0,0,657.9,3.9,
 tsf_top_route_10,tsf_top,route,70.6,0.0,9.0,0,0,657.9,3.9,
 tsf_top_cts_11,tsf_top,cts,45.7,0.0,6.0,,,629.3,3.7,
 tsf_top_global_route_11,tsf_top,global_route,49.9,0.0,6.5,0,,657.2,3.9,
-tsf_top_route_11,tsf_top,route,63.6,0.0,10.4,0,0,657.2,3.9,
-tsf_slice_route_7,tsf_slice,route,7.2,0.0,10.2,0,0,7329.1,53.5,
-tsf_fabric_route_9,tsf_fabric,route,33.6,0.0,9.6,0,0,3109.9,40.5,
+tsf_top_route_11,tsf_top,route,63.6,0.0,10.4,0,0,657.2,3.9,0ac2e5e
+tsf_slice_route_7,tsf_slice,route,7.2,0.0,10.2,0,0,7329.1,53.5,0ac2e5e
+tsf_fabric_route_9,tsf_fabric,route,33.6,0.0,9.6,0,0,3109.9,40.5,0ac2e5e

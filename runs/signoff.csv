@@ -31,3 +31,18 @@ tsf_slice,setup_slack_ns,0.007691
 tsf_slice,synth_cells,30970
 tsf_slice,timed_endpoints,74944
 tsf_slice,wire_length_um,426355
+tsf_top,bench_egress_gbps,1073.74
+tsf_top,bench_window_from_ns,77682.5
+tsf_top,bench_window_to_ns,79635.6
+tsf_top,cell_area_um2,544.286
+tsf_top,core_area_um2,143209
+tsf_top,die_area_um2,146503
+tsf_top,excepted_endpoints,2693
+tsf_top,exceptions,13
+tsf_top,hold_slack_ns,0.00909
+tsf_top,max_delays_ns,10.9537
+tsf_top,period_ns,0.953674
+tsf_top,setup_slack_ns,0.066627
+tsf_top,synth_cells,1966
+tsf_top,timed_endpoints,15008
+tsf_top,wire_length_um,99135.2
