@@ -15,9 +15,11 @@ and placed four times), a fabric partition (`tsf_fabric`) and the top
 
 **Status: not signed off.** The slice partition passes a whole sign-off run
 (SIGNOFF PASS). The fabric passes every check but its mutant draw, which
-stays open at 25 of 30 (SIGNOFF OPEN). The top is routed to GDS; what is
-known to be open is listed at the end and in `signoff/pending`. The figures below come from the layout and sign-off runs
-named in the table, on commit 5d9346d unless the row says otherwise.
+stays open at 25 of 30 (SIGNOFF OPEN). The top is routed to GDS and its
+first whole run passes slack, clocks, routing, DRC, LVS and mutants, with
+port buffers, power and IR drop open. What is known to be open is listed at
+the end and in `signoff/pending`. The figures below come from the layout and sign-off runs
+named in the table; the layouts come from commit 0ac2e5e and the sign-off and flat timing runs from commits up to e3a3a0c.
 
 The RTL is frozen at commit 1204f05: a later RTL change needs a reason from a
 report, a review or a failing test.
@@ -28,7 +30,7 @@ report, a review or a failing test.
 | --- | --- | --- | --- |
 | Core clock, slow corner (SS, 0.63 V, 100 C) | 953.674 ps, 29/8 ps uncertainty, 5% OCV | slice setup +7.7 ps, hold +11.1 ps (sign-off) | whole sign-off of `tsf_slice_route_7` |
 | | | fabric setup +37.9 ps, hold +4.5 ps (sign-off) | whole sign-off of `tsf_fabric_route_9` |
-| | | top setup +63.6 ps, hold +10.4 ps (flow, partitions by their views) | `tsf_top_route_11` |
+| | | top: sign-off slack passes on the partitions' views; flat across the levels setup +33.6 ps, hold -2.0 ps (open) | whole sign-off of `tsf_top_route_11`; `flat_timing_1` |
 | Throughput, full load on four ports | 1073.74 Gb/s | 1073.74 Gb/s | testbench run `workload` |
 | Cells per level (synthesis, CONTEXTS = 32) | slice 21,000, fabric 19,000, top 8,500 (estimates) | slice 30,970, fabric 12,608, top 1,965 | `make synth` |
 | Placed and routed cells | about 111,500 in all | slice 45,809 (x4), fabric 21,628, top 6,359 | `tsf_slice_route_7`, `tsf_fabric_route_9`, `tsf_top_route_11` |
@@ -104,7 +106,12 @@ and Python 3.
 * Cell counts are well over the plan's estimates at the slice (30,970 against
   21,000 at CONTEXTS = 32, the nearest of 32 to 64), and under them at the
   fabric and top. Nothing was padded or cut.
-* The top's whole sign-off run, flat timing across the levels, the idle power ratio, the top's port buffers (2,126 client-bus
-  ports run straight into the slices), and `make signoff` are not done yet.
+* At the top, 2,126 client-bus ports run straight into the slices with no
+  buffer, and sign-off's power and IR checks stop on the locked memory
+  powers, which it takes only for macros of the top's own layout.
+* Flat timing across the levels misses hold by 2.0 ps (func) and 5.8 ps
+  (shift) on a scan input of the top, because the flat session counts port
+  budgets from the mean arrival of every register of the block.
+* The idle power ratio (at most 15% of full load) is not measured yet.
 * The four-state reset check fails on the placed netlists' `scan_out`, which
   the chains leave on registers without reset (`tests/reset_x/README.rst`).
