@@ -65,6 +65,11 @@ and early sign-off of every level. Other targets:
 | `make equiv-<level>` | prove a level's netlist equal to its RTL |
 | `make check-floorplan-<level>` | hold a placed level to its floorplan and scan targets |
 | `make signoff-early` | early sign-off of every placed level |
+| `make final` | clock tree, routing and GDS of every level |
+| `make signoff` | every level to GDS, the three whole sign-off runs, then the reset, scan and flat timing checks |
+| `make check-reset-x` | four-state simulation: no control output unknown after reset |
+| `make check-scan-shift LEVEL=<level>` | shift patterns through every scan chain of a placed netlist |
+| `make check-flat-timing` | time the three routed levels flat, both modes, both corners |
 | `make model` | the two Murphi protocol models (not in CI; needs the `rumur` package) |
 
 Every stage writes under `build/` and reruns only when the content of its
