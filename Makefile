@@ -10,6 +10,8 @@ all: layout
 -include tools/checks.mk
 -include flow/flow.mk
 -include tb/tb.mk
+-include tools/power.mk
+-include scripts/targets/targets.mk
 -include model/model.mk
 -include tests/reset_x/reset_x.mk
 -include tests/scan_shift/scan_shift.mk

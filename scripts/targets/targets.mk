@@ -1,0 +1,148 @@
+# Targets of the specification that sign-off does not measure
+# Include from the project's root, after tools/tools.mk and tools/power.mk.
+
+TARGETS_BUILD := build/targets
+TARGETS_SCRIPTS := scripts/targets
+TARGETS_STAGE ?= placed
+TARGETS_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+TARGETS_OPENROAD ?= openroad -exit -no_splash -threads 2
+TARGETS_BAD := tests/cases/targets_bad
+TARGETS_GOOD := tests/cases/targets_good
+TARGETS_PYTHON = PLATFORM_DIR=$(TARGETS_PLATFORM) python3
+
+# The layout of a level at the stage under test
+target_def = $(if $(filter routed,$(TARGETS_STAGE)),build/$(1)/final/$(1).def,build/$(1)/4_placed.def)
+
+TARGETS_VIEW_LEFS = build/tsf_slice/views/tsf_slice.lef build/tsf_fabric/views/tsf_fabric.lef
+
+.PHONY: targets targets-bad FORCE
+FORCE:
+
+# Utilization of the partitions
+define target_utilization
+.PHONY: target-utilization-$(1)
+target-utilization-$(1):
+	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/utilization.py --def $(call target_def,$(1)) --stage $(TARGETS_STAGE)
+targets: target-utilization-$(1)
+endef
+$(foreach level,tsf_slice tsf_fabric,$(eval $(call target_utilization,$(level))))
+
+# Channels between the partitions at the top
+.PHONY: target-channels
+target-channels:
+	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/channels.py --def $(call target_def,tsf_top) --lef $(TARGETS_VIEW_LEFS) \
+	  --plan build/tsf_top/1_plan.json
+targets: target-channels
+
+# SLVT share at every level
+define target_slvt
+.PHONY: target-slvt-$(1)
+target-slvt-$(1):
+	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/slvt.py --netlist build/$(1)/synth/$(1).v --def $(call target_def,$(1)) \
+	  --stage $(TARGETS_STAGE)
+targets: target-slvt-$(1)
+endef
+$(foreach level,tsf_slice tsf_fabric tsf_top,$(eval $(call target_slvt,$(level))))
+
+# Static IR drop along the levels, from a whole sign-off run of each
+.PHONY: target-ir-budget
+target-ir-budget:
+	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/ir_budget.py --reports build/signoff --configs signoff
+targets: target-ir-budget
+
+# Idle power
+# The testbench runs on the netlists of all three levels at once. Each run goes twice: once whole
+# for its verdict and window, then again with the dump of that window.
+POWER_BUILD := $(TARGETS_BUILD)/power
+POWER_NETLIST_tsf_slice ?= build/tsf_slice/synth/tsf_slice.v
+POWER_NETLIST_tsf_fabric ?= build/tsf_fabric/synth/tsf_fabric.v
+POWER_NETLIST_tsf_top ?= build/tsf_top/synth/tsf_top.v
+POWER_NETLISTS = $(POWER_NETLIST_tsf_slice) $(POWER_NETLIST_tsf_fabric) $(POWER_NETLIST_tsf_top)
+POWER_SCOPE := power_window/bench/dut
+POWER_SCOPES_tsf_slice := $(foreach index,0 1 2 3,$(POWER_SCOPE)/u_slice$(index))
+POWER_SCOPES_tsf_fabric := $(POWER_SCOPE)/u_fabric
+POWER_SCOPES_tsf_top := $(POWER_SCOPE)
+
+# At the top the check takes the whole block, with the partitions linked from their netlists.
+POWER_LEVEL_NETLISTS_tsf_slice = $(POWER_NETLIST_tsf_slice)
+POWER_LEVEL_NETLISTS_tsf_fabric = $(POWER_NETLIST_tsf_fabric)
+POWER_LEVEL_NETLISTS_tsf_top = $(POWER_NETLIST_tsf_top) $(POWER_NETLIST_tsf_slice) $(POWER_NETLIST_tsf_fabric)
+POWER_VECTORS := $(foreach run,idle workload,$(foreach part,control ingress egress ring,tb/vectors/$(run)_$(part).hex))
+
+# Typical-corner views of every threshold flavour and of the memories
+POWER_LIB_DIR = $(TARGETS_PLATFORM)/lib/NLDM
+POWER_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,\
+  $(firstword $(wildcard $(POWER_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))))
+POWER_MACRO_LIBS = $(addprefix $(POWER_LIB_DIR)/,fakeram_256x128.lib fakeram7_64x256.lib fakeram7_256x32.lib)
+POWER_LEFS = $(TARGETS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(TARGETS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(addprefix $(TARGETS_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_64x256.lef fakeram7_256x32.lef)
+
+# Functional cell models from the typical Liberty; clock gates come from power_cells.sv.
+$(POWER_BUILD)/cells.v:
+	@mkdir -p $(@D)/liberty
+	@for library in $(POWER_CELL_LIBS); do \
+	  case $$library in *.gz) zcat $$library ;; *) cat $$library ;; esac > $(@D)/liberty/$$(basename $$library .gz); done
+	yosys -q -p "$(foreach library,$(notdir $(POWER_CELL_LIBS:.gz=)),read_liberty -ignore_miss_func $(@D)/liberty/$(library);) \
+	  write_verilog -noattr $@" > $(@D)/cells.log 2>&1 || { rm -f $@; cat $(@D)/cells.log; exit 1; }
+
+POWER_SOURCES = rtl/tsf_pkg.sv $(sort $(wildcard rtl/models/*.sv)) $(POWER_BUILD)/cells.v \
+  $(TARGETS_SCRIPTS)/power_cells.sv $(POWER_NETLISTS) tb/tsf_tb.sv $(TARGETS_SCRIPTS)/power_window.sv
+
+# The build reruns only when the content of its sources changes.
+$(POWER_BUILD)/sources.sha256: $(POWER_BUILD)/cells.v FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(POWER_SOURCES) tools/power.mk > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(POWER_BUILD)/sim/bench: $(POWER_BUILD)/sources.sha256
+	@echo "gate-level testbench with tracing, log in $(POWER_BUILD)/build.log"
+	@rm -rf $(POWER_BUILD)/sim
+	@$(call power_sim_build,$(POWER_BUILD)/sim,$(POWER_SOURCES),$(POWER_BUILD)/build.log) \
+	  || { tail -20 $(POWER_BUILD)/build.log; exit 1; }
+
+# The verdicts are read by idle_power.py, so a failed run stops nothing here.
+POWER_RUNS := idle workload
+
+$(POWER_RUNS:%=$(POWER_BUILD)/%.log): $(POWER_BUILD)/%.log: $(POWER_BUILD)/sim/bench $(POWER_VECTORS)
+	-$(call power_sim_run,$(POWER_BUILD)/sim,$*,,$@)
+
+$(POWER_RUNS:%=$(POWER_BUILD)/%.vcd): $(POWER_BUILD)/%.vcd: $(POWER_BUILD)/%.log
+	-from=$$(sed -n 's/^FIGURE window_from_ns //p' $<); to=$$(sed -n 's/^FIGURE window_to_ns //p' $<); \
+	  $(call power_sim_run,$(POWER_BUILD)/sim,$*,+dump_file=$@ +dump_from_ns=$$from +dump_to_ns=$$to,$(POWER_BUILD)/$*_dump.log)
+
+define target_idle_power
+.PHONY: target-idle-power-$(1)
+target-idle-power-$(1): $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/workload.vcd
+	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/idle_power.py --folder $(POWER_BUILD) --level $(1) --netlist $(POWER_LEVEL_NETLISTS_$(1)) \
+	  --sdc constraints/$(1).func.sdc --scope $(POWER_SCOPES_$(1)) --timer '$(TARGETS_OPENROAD)' \
+	  --lefs $(POWER_LEFS) --libs $(POWER_CELL_LIBS) $(POWER_MACRO_LIBS)
+targets: target-idle-power-$(1)
+endef
+$(foreach level,tsf_slice tsf_fabric tsf_top,$(eval $(call target_idle_power,$(level))))
+
+# Each check must fail on its bad input: exit 1, not 0 and not 2.
+# $(call target_must_fail,NAME,COMMAND)
+define target_must_fail
+	@mkdir -p $(TARGETS_BUILD)/bad
+	@$(2) > $(TARGETS_BUILD)/bad/$(1).log 2>&1; status=$$?; cat $(TARGETS_BUILD)/bad/$(1).log; \
+	  if [ $$status -eq 1 ]; then echo "bad input: $(1) fails, as it must"; \
+	  else echo "bad input: $(1) gave exit $$status, not 1"; exit 1; fi
+endef
+
+targets-bad:
+	$(call target_must_fail,utilization,$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/utilization.py \
+	  --def $(TARGETS_BAD)/utilization/tsf_fabric.def --stage routed)
+	$(call target_must_fail,channels,$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/channels.py --def $(TARGETS_BAD)/channels/tsf_top.def \
+	  --lef $(TARGETS_BAD)/channels/partitions.lef --plan $(TARGETS_BAD)/channels/plan.json)
+	$(call target_must_fail,slvt,$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/slvt.py --netlist $(TARGETS_BAD)/slvt/tsf_top.v)
+	$(call target_must_fail,ir_budget,$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/ir_budget.py --reports $(TARGETS_BAD)/ir_budget \
+	  --configs signoff)
+	$(call target_must_fail,idle_power,$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/idle_power.py --folder $(TARGETS_BAD)/idle_power \
+	  --level idle_case --netlist $(TARGETS_BAD)/idle_power/idle_case.v --sdc $(TARGETS_BAD)/idle_power/idle_case.sdc \
+	  --scope bench/dut --timer '$(TARGETS_OPENROAD)' --lefs $(POWER_LEFS) --libs $(POWER_CELL_LIBS) \
+	  --output $(TARGETS_BUILD)/bad)
+	@$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/ir_budget.py --reports $(TARGETS_GOOD)/ir_budget --configs signoff \
+	  > $(TARGETS_BUILD)/bad/ir_budget_good.log 2>&1 || { cat $(TARGETS_BUILD)/bad/ir_budget_good.log; \
+	  echo "good input: ir_budget does not pass"; exit 1; }
+	@echo "good input: ir_budget passes"
