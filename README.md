@@ -36,10 +36,10 @@ report, a review or a failing test.
 | Placed and routed cells | about 111,500 in all | slice 45,809 (x4), fabric 21,628, top 6,359 | `tsf_slice_route_7`, `tsf_fabric_route_9`, `tsf_top_route_11` |
 | Utilization, routed | slice 53%, fabric 46% | slice 53.5%, fabric 40.5% (open) | `tsf_slice_route_7`, `tsf_fabric_route_9` |
 | Channels between partitions | at most 12 um | 10.8 um | `tsf_top_route_11` |
-| SLVT share | at most 28% of cells | 0.0% in synthesis at every level | `make synth` |
+| SLVT share | at most 28% of cells | at most 0.01% synthesized, 8.9% placed, 4.5% routed | `make targets` (`doc/targets.rst`) |
 | Static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.68%, fabric 0.51% | whole sign-offs of `tsf_slice_route_7` and `tsf_fabric_route_9` |
 | Workload power, slice | (no limit) | 55.5 mW, 47.8 mW of it the memories' stated power | whole sign-off of `tsf_slice_route_7` |
-| Standard-cell power with no slot assigned | at most 15% of full load | not measured yet | |
+| Standard-cell power with no slot assigned | at most 15% of full load | slice 6.6%, fabric 10.1%, block 7.8%, on synthesized netlists (an early figure: no tree, no wires) | `make target-idle-power-*` (`doc/targets.rst`) |
 | Mutants | 26 of 30, 14 of 20 control | slice and top pass; fabric 25 of 30 (open) | CI, `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 99.1% and 98.6% | `signoff --only coverage` |
 | Equivalence | netlist equal to RTL | synthesized, placed and routed netlists proved at slice and fabric | `make equiv-*` |
@@ -117,6 +117,7 @@ and Python 3.
 * Flat timing across the levels misses hold by 2.0 ps (func) and 5.8 ps
   (shift) on a scan input of the top, because the flat session counts port
   budgets from the mean arrival of every register of the block.
-* The idle power ratio (at most 15% of full load) is not measured yet.
+* The idle power ratio is measured on synthesized netlists only, and the
+  IR sum over the levels cannot run while the top has no drop figure.
 * The four-state reset check fails on the placed netlists' `scan_out`, which
   the chains leave on registers without reset (`tests/reset_x/README.rst`).
