@@ -35,3 +35,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.029]
+
+# Outline at RTL freeze: 53% utilization, spare groups included
+[[goal]]
+figure = "die_area_um2"
+max = 29400

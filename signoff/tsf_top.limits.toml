@@ -12,8 +12,9 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
-[power]
-macro_mw = { fakeram_256x128 = 2.0, fakeram7_64x256 = 1.8, fakeram7_256x32 = 0.6 }
+# The memories' powers (2.0 mW per 256x128, 1.8 mW per 64x256, 0.6 mW per
+# 256x32) are counted inside each partition's own run, and the top takes each
+# hardened partition at that run's power, so the top names no memory power.
 
 # Clocks: functional mode
 [[timing.clock]]
@@ -99,3 +100,9 @@ against = "mean"
 [[goal]]
 figure = "bench_egress_gbps"
 min = 1073.7
+
+# Outline at RTL freeze: the partitions at 53% and 46% utilization with spare
+# groups, channels of at most 12 um, and the top's own region in the band
+[[goal]]
+figure = "die_area_um2"
+max = 152000
