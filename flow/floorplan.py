@@ -124,9 +124,9 @@ class Plan:
 
 
 def final_cell_area(summary, floorplan):
-    """Synthesized cells plus scan, grown by what the first placement added."""
+    """Synthesized cells plus scan, grown by what the first placement added, with the spare groups."""
     scanned = summary["cell_area"] + summary["scan_growth"]
-    return scanned * (1 + floorplan.getfloat("growth") / 100)
+    return scanned * (1 + floorplan.getfloat("growth") / 100) * (1 + floorplan.getfloat("spares") / 100)
 
 
 def macro_groups(summary, settings):

@@ -18,7 +18,7 @@ if {$::env(LEVEL) eq "tsf_top"} {
 read_def $::env(DEF)
 
 # Cells and macros without the straps, and signal wires once routed, about
-# 640 pixels across. Cells vanish below a pixel a row, so a large outline gets
+# 640 pixels across, with the spare groups highlighted. Cells vanish below a pixel a row, so a large outline gets
 # a wider picture.
 set block [ord::get_db_block]
 set width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
@@ -34,6 +34,7 @@ set draw {
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  select -type Inst -name "spare_*" -highlight 0
   gui::fit
   save_image -resolution RESOLUTION IMAGE
 }

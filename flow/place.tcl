@@ -19,7 +19,8 @@ check_supplies
 # Global placement
 global_placement -timing_driven -density [setting place.density]
 
-# Scan chains
+# Spare groups, then the scan chains, which take in the spare flops
+source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 
 # Legal placement and repair. A partition gets a buffer on every port, which

@@ -52,7 +52,7 @@ set upper_width [setting power.upper_width]
 set upper_pitch [setting power.upper_pitch]
 set upper_offset [setting power.upper_offset]
 set upper_spacing [expr {$upper_pitch / 2 - $upper_width}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch [expr {2 * $pitch}] -offset 1.0 \
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch [setting power.m7_pitch] -offset 1.0 \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch \
   -offset $upper_offset -extend_to_boundary

@@ -159,3 +159,4 @@ targets-bad:
 	  > $(TARGETS_BUILD)/bad/ir_budget_good.log 2>&1 || { cat $(TARGETS_BUILD)/bad/ir_budget_good.log; \
 	  echo "good input: ir_budget does not pass"; exit 1; }
 	@echo "good input: ir_budget passes"
+-include scripts/targets/spares.mk
