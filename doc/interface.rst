@@ -245,8 +245,8 @@ Bits   Field     Meaning
 The controller sends each request with status *new*. The addressed node
 changes the status to *accepted* when it has queued the request, or to
 *retry* when its queue is full or the logic behind it is in reset or in the
-clearing walk. Other nodes pass the flit unchanged. A request that comes
-back still *new* named no node.
+clearing walk (see Resets for the exact cycles). Other nodes pass the flit
+unchanged. A request that comes back still *new* named no node.
 
 Every accepted request, read or write, gets exactly one response flit, sent
 after the node's core logic has executed or refused it. The node inserts
@@ -263,7 +263,8 @@ A request is refused with retry status in the response when:
 * it arms a switchover that is pending,
 * its memory access finds no free cycle within 512 cycles,
 * it was queued when the core reset came, or is still queued in the
-  clearing walk.
+  clearing walk (see Resets for the cycles in which a request that meets the
+  start of a core reset is answered done or retry).
 
 A node queues up to 8 requests, and its response queue holds 8 more
 answers, so a burst of up to 16 requests to one node is accepted before
@@ -371,3 +372,83 @@ Event                    Outcome
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer at the top. In ``scan_mode`` the synchronizers are bypassed.
+
+Ring requests around a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A node decides on the ring side whether it takes a request, from a busy flag
+that its core side sets in ``clk`` and that reaches the ring side through a
+two-stage synchronizer on ``ring_clk``. The window in which requests are
+refused is therefore bounded by clock edges, not by a fixed number of
+cycles. Below, cycle 0 is the ``clk`` cycle in which ``rst_n`` changes at the
+pin (after ``clk`` rising edge 0 and before rising edge 1), and a request
+*reaches* a node in cycle a when the ``ring_clk`` rising edge at which the
+node takes the flit comes after ``clk`` rising edge a and before rising edge
+a + 1. A ``ring_clk`` edge at the same instant as a ``clk`` edge may count on
+either side of it.
+
+When ``rst_n`` falls, the busy flag is set at ``clk`` rising edge k, and the
+node's core logic goes into reset at edge k − 1:
+
+=========================  ===  =============================================
+Node                       k    Registers that the node answers itself
+=========================  ===  =============================================
+Top (node 0)               2    All
+Slice (nodes 4 to 7)       4    ``ID`` and ``STATUS``
+Fabric (node 1)            4    Every register below 0x1000
+=========================  ===  =============================================
+
+A request that reaches a node around the start of a core reset is answered
+as follows:
+
+=============================================  ===============================
+Request reaches the node                       Outcome
+=============================================  ===============================
+In cycle k − 6 or earlier, a read of a         Executed, response *done*
+register that the node answers itself, with
+no other request at the node
+In cycle k − 5 or later, up to the second      Accepted, response *retry*
+``ring_clk`` rising edge after ``clk`` edge k
+From the third ``ring_clk`` rising edge after  Refused (*retry* in the flit),
+``clk`` edge k until the reset ends            no response
+=============================================  ===============================
+
+So the last request answered *done* reaches the top node in cycle −4 and a
+slice or the fabric in cycle −2. Any other request that reaches the node
+before cycle k − 5 is answered *done* if it is executed before ``clk`` edge
+k − 1 and *retry* if not, and that depends on the memory cycles and the
+requests ahead of it. Because ``ring_clk`` runs at about a tenth of ``clk``,
+the last request accepted reaches the node between cycles k + 10 and k + 20,
+and the first refused one between cycles k + 20 and k + 31. For example, at
+the fabric node with ``ring_clk`` rising in cycles 4, 15, 25 and 36, a
+request that reaches it in cycle 15 is accepted and answered *retry*, and
+one in cycle 25 is refused. With ``ring_clk`` rising in cycles 3, 13, 24 and
+34 instead, the edge in cycle 3 comes before edge k, so the request in cycle
+24 is still accepted and the first refusal comes in cycle 34.
+
+When ``rst_n`` rises, the top node's flag clears at ``clk`` rising edge 4.
+The top node refuses requests up to the second ``ring_clk`` rising edge after
+that edge and takes them, and executes them, from the third. The slice and
+fabric nodes refuse requests until their clearing walk is over, which is at
+least 256 and at most 400 cycles after the release.
+
+Ring requests after a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Here ``ring_clk`` rising edge 0 is the last one before ``ring_rst_n`` rises at
+the pin, and the reset has lasted at least two ``ring_clk`` cycles. A flit
+driven onto ``ring_in`` after edge n is taken by the top node at edge n + 1
+and by the node at position p of the ring order at edge n + 1 + p (slice 0 is
+at position 1 and slice 2 at position 5).
+
+===============================================  ============================
+Flit                                             Outcome
+===============================================  ============================
+Driven after edge 0, 1 or 2                      Lost: it does not come back
+                                                 and gets no response
+Request taken by the top node at edge 4, 5 or 6  Refused, no response
+Request taken by another node at edge 5, 6 or 7  Refused, no response
+Request taken at a later edge                    Handled as usual
+===============================================  ============================
+
+A flit driven after edge 3 or later that names no node comes back unchanged.

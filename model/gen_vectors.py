@@ -4,6 +4,7 @@
 import argparse
 import bisect
 import random
+import re
 import sys
 import tomllib
 from dataclasses import dataclass, field
@@ -34,6 +35,30 @@ NOMINAL = 12
 RESPONSE_LOSS_WINDOW = 400
 RING_SETTLE = 12
 
+# Core reset edges at the ring nodes, in clk rising edges after rst_n changes at the pin. A node's
+# busy flag follows a falling rst_n after RESET_EDGES (the top) or SLICE_RESET_EDGES, and a rising
+# one at the top after TOP_RELEASE_EDGES. The ring side samples the flag through two ring_clk
+# flops, so a request reaching the node at the third ring_clk edge after that clk edge sees it.
+RESET_EDGES = 2
+SLICE_RESET_EDGES = 4
+TOP_RELEASE_EDGES = 4
+FLAG_RING_EDGES = 2
+
+# A read that the node's own registers answer gets its answer at the fourth clk edge after the
+# first one that follows its arrival, and the core logic goes into reset one edge before the
+# busy flag.
+ANSWER_EDGES = 4
+CLEARING_WALK = 256
+WALK_END = 400
+
+# After a ring reset of at least RING_RESET_MIN ring cycles, a flit sent in the first
+# RING_LOST + 1 ring cycles after the release is lost, and a request that reaches the top node
+# by ring cycle TOP_RING_QUIET after the release, or another node by RING_QUIET, is refused.
+RING_RESET_MIN = 2
+RING_LOST = 2
+TOP_RING_QUIET = 6
+RING_QUIET = 7
+
 # The interface gives only the request queue of a node. Its response queue is taken as no deeper,
 # so while no response can leave, a node holds at most both queues and one request in execution.
 QUEUE_DEPTH = 8
@@ -52,6 +77,10 @@ KIND_JUDGE = 7
 PASS_NEW, PASS_ACCEPTED, PASS_RETRY, PASS_VANISH = 1, 2, 4, 8
 RESPONSE_NONE, RESPONSE_DONE, RESPONSE_RETRY = 1, 2, 4
 DATA_EXACT, DATA_LINKED = 0, 2
+
+# Outcomes that a scenario can demand of one request, as its allowed pass and response masks
+OUTCOMES = {"done": (PASS_ACCEPTED, RESPONSE_DONE), "retry": (PASS_ACCEPTED, RESPONSE_RETRY),
+            "refused": (PASS_RETRY, RESPONSE_NONE), "lost": (PASS_VANISH, RESPONSE_NONE)}
 
 NODE_NAMES = {"top": 0, "fabric": 1, "slice0": 4, "slice1": 5, "slice2": 6, "slice3": 7}
 TOP_NAMES = {"ID": m.REG_ID, "STATUS": m.REG_STATUS, "CONTROL": m.TOP_CONTROL,
@@ -97,6 +126,22 @@ def ring_posedge_ps(ring_cycle):
     return RING_PHASE_PS + ring_cycle * RING_PS
 
 
+def first_posedge_after(time_ps):
+    """First clk rising edge after time_ps, and whether one falls exactly at time_ps."""
+    edge = cycle_seen(time_ps + 1) + 1
+    return edge, posedge_ps(edge - 1) == time_ps
+
+
+def ring_flag_edge(cycle):
+    """First ring_clk edge at which a node sees a flag that clk edge cycle sets, and whether a
+    ring_clk edge at the same time as that clk edge makes it one edge earlier."""
+    time = posedge_ps(cycle)
+    ring = max(0, (time - RING_PHASE_PS) // RING_PS)
+    while ring_posedge_ps(ring) <= time:
+        ring += 1
+    return ring + FLAG_RING_EDGES, ring_posedge_ps(ring - 1) == time
+
+
 def first_ring_cycle(cycle):
     """First ring cycle whose negedge sees the clk counter at or past cycle."""
     ring = max(0, (posedge_ps(cycle) - RING_PHASE_PS) // RING_PS - 1)
@@ -131,6 +176,8 @@ class RingOp:
     latency: int = LATENCY
     arrive: int = None
     burst: tuple = None
+    outcome: str = None
+    execute_at: int = None
 
 
 @dataclass
@@ -161,20 +208,23 @@ class Scenario:
 class Timeline:
     """Converts the scenario's time words into clk cycles."""
 
-    def __init__(self, release, start):
+    def __init__(self, assertion, release, start):
+        self.assertion = [assertion]
         self.release = [release]
         self.start = [start]
 
-    def add_epoch(self, release, start):
+    def add_epoch(self, assertion, release, start):
+        self.assertion.append(assertion)
         self.release.append(release)
         self.start.append(start)
 
     def __call__(self, word):
         word = str(word).strip()
-        if word.startswith("R"):
-            head, _, offset = word.partition("+")
-            epoch = int(head[1:] or 1)
-            return self.release[epoch - 1] + int(offset or 0)
+        edge = re.fullmatch(r"([AR])(\d*)([+-]\d+)?", word)
+        if edge:
+            kind, epoch, offset = edge.groups()
+            times = self.assertion if kind == "A" else self.release
+            return times[int(epoch or 1) - 1] + int(offset or 0)
         epoch = 1
         if "@" in word:
             head, word = word.split("@")
@@ -228,8 +278,9 @@ def per_slot(value, count):
 class Builder:
     def __init__(self, name, text):
         self.scenario = Scenario(name, text)
-        release = RESET_CYCLES
-        self.time = Timeline(release, release + text.get("frame_offset", FRAME_OFFSET))
+        self.origin = text.get("start", 0)
+        release = self.origin + RESET_CYCLES
+        self.time = Timeline(self.origin, release, release + text.get("frame_offset", FRAME_OFFSET))
         self.memory = {}
         self.memory_epoch = 1
         self.memory_time = 0
@@ -241,9 +292,10 @@ class Builder:
 
     def plan_resets(self):
         sc = self.scenario
-        sc.controls += [(0, KIND_RST, 0), (0, KIND_RING_RST, 0), (RESET_CYCLES, KIND_RST, 1),
-                        (RESET_CYCLES, KIND_RING_RST, 1), (JUDGE_FROM, KIND_JUDGE, 1)]
-        sc.resets.append((0, RESET_CYCLES))
+        origin = self.origin
+        sc.controls += [(origin, KIND_RST, 0), (origin, KIND_RING_RST, 0), (origin + RESET_CYCLES, KIND_RST, 1),
+                        (origin + RESET_CYCLES, KIND_RING_RST, 1), (origin + JUDGE_FROM, KIND_JUDGE, 1)]
+        sc.resets.append((origin, origin + RESET_CYCLES))
         sc.frames.append(self.time.start[0])
         for item in sc.text.get("reset", []):
             low, high = self.time(item["assert"]), self.time(item["release"])
@@ -251,7 +303,7 @@ class Builder:
                 sc.controls += [(low, KIND_RST, 0), (high, KIND_RST, 1)]
                 sc.resets.append((low, high))
                 start = high + item.get("frame_offset", FRAME_OFFSET)
-                self.time.add_epoch(high, start)
+                self.time.add_epoch(low, high, start)
                 sc.frames.append(start)
             else:
                 sc.controls += [(low, KIND_RING_RST, 0), (high, KIND_RING_RST, 1)]
@@ -429,10 +481,13 @@ class Builder:
                     address = parse_address(node, item["write"]) + repeat * item.get("stride", 0)
                     op, data = m.OP_WRITE, item.get("data", 0) + repeat * item.get("step", 0)
                 burst = (item["burst"], None) if "burst" in item else None
+                outcome = item.get("outcome")
+                if outcome is not None and outcome not in OUTCOMES:
+                    raise ScenarioError(f"unknown outcome {outcome}")
                 self.add_op(op, node, address, data, earliest, gap=item.get("gap", GAP),
                             quiet=item.get("quiet", True), expect=item.get("expect"),
                             group=item.get("note", ""), latency=item.get("within", LATENCY),
-                            arrive=arrive, burst=burst)
+                            arrive=arrive, burst=burst, outcome=outcome)
         for item in text.get("reads", []):
             self.plan_reads(item)
 
@@ -722,22 +777,81 @@ class Builder:
             self.classify(op)
             op.request.result = None
             if op.executed:
-                model.ring(op.arrival + NOMINAL, op.request)
+                model.ring(op.execute_at if op.execute_at is not None else op.arrival + NOMINAL, op.request)
         model.run(self.end_time())
         return model
 
-    def core_state(self, time):
-        """'busy', 'free' or 'open' for a request reaching its node at time."""
-        sc = self.scenario
-        state = "free"
-        for low, high in sc.resets:
-            if low - 20 <= time < low + 20 and low > 0:
-                return "open"
-            if low + 20 <= time < high + 256 or (low == 0 and time < high + 256):
+    def arrival_edge(self, op):
+        """Ring_clk edge at which the request's node takes it."""
+        return op.ring_cycle + 1 + m.RING_ORDER.index(op.request.node)
+
+    @staticmethod
+    def answered_at_node(request):
+        """A read that the node's own registers answer, with no memory access."""
+        if request.op != m.OP_READ:
+            return False
+        if request.node == m.NODE_TOP:
+            return True
+        if request.node == m.NODE_FABRIC:
+            return request.address < m.FABRIC_CALENDAR
+        return request.address in (m.REG_ID, m.REG_STATUS)
+
+    def node_idle(self, op):
+        return not any(other is not op and other.request.node == op.request.node
+                       and op.arrival - LATENCY <= other.arrival <= op.arrival for other in self.scenario.ops)
+
+    def core_state(self, op):
+        """How the core resets meet a request at its node.
+
+        'free', 'done' (executed just before a reset), 'late' (done or retry), 'retry' (taken and
+        answered retry), 'either' (that or refused), 'busy' (refused) or 'open' (the clearing walk
+        may or may not be over).
+        """
+        node = op.request.node
+        edges = RESET_EDGES if node == m.NODE_TOP else SLICE_RESET_EDGES
+        index = self.arrival_edge(op)
+        for number, (low, high) in enumerate(self.scenario.resets):
+            refused_from, coincident = (-1, False) if number == 0 else ring_flag_edge(low + edges)
+            if coincident and index == refused_from - 1:
+                return "either"
+            if index < refused_from:
+                first, exact = first_posedge_after(ring_posedge_ps(index))
+                core_edge = low + edges - 1
+                if first - exact + ANSWER_EDGES > core_edge:
+                    return "retry"
+                if low - op.arrival > LATENCY + 40:
+                    continue
+                if self.answered_at_node(op.request) and self.node_idle(op) and first + ANSWER_EDGES <= core_edge:
+                    op.execute_at = min(op.arrival + NOMINAL, low - 1)
+                    return "done"
+                return "late"
+            if node == m.NODE_TOP:
+                free_from, coincident = ring_flag_edge(high + TOP_RELEASE_EDGES)
+                if coincident and index == free_from - 1:
+                    raise ScenarioError(f"request {op.index} reaches the top node at a ring_clk edge that "
+                                        f"coincides with the end of the core reset at {high}")
+                if index < free_from:
+                    return "busy"
+                continue
+            if op.arrival < high + CLEARING_WALK:
                 return "busy"
-            if high + 256 <= time < high + 400:
+            if op.arrival < high + WALK_END:
                 return "open"
-        return state
+        return "free"
+
+    def ring_release(self, op):
+        """'lost', 'refused' or None for a request sent in the first ring cycles after a ring reset."""
+        ring = op.ring_cycle
+        for low, high in self.scenario.ring_resets:
+            if high - low < RING_RESET_MIN or not high <= ring:
+                continue
+            if ring <= high + RING_LOST:
+                return "lost"
+            if op.request.node in m.NODES:
+                quiet = TOP_RING_QUIET if op.request.node == m.NODE_TOP else RING_QUIET
+                if self.arrival_edge(op) <= high + quiet:
+                    return "refused"
+        return None
 
     def classify(self, op):
         """Allowed pass and response outcomes of one request, before the model runs."""
@@ -745,6 +859,7 @@ class Builder:
         ring = op.ring_cycle
         position = m.RING_ORDER.index(request.node) if request.node in m.NODES else 5
         op.executed = False
+        op.execute_at = None
         op.mask = 0xFFFF
         request.uncertain = False
         vanish = cut = settling = lossy = False
@@ -752,42 +867,46 @@ class Builder:
             if ring < low < ring + 7:
                 vanish = True
                 cut = cut or ring + 1 + position > low
-            if high <= ring < high + RING_SETTLE:
+            if high - low < RING_RESET_MIN and high <= ring < high + RING_SETTLE:
                 settling = True
             start = cycle_seen(ring_negedge_ps(low))
             if ring < low and start - op.send < RESPONSE_LOSS_WINDOW:
                 lossy = True
+        release = self.ring_release(op)
+        if release == "lost":
+            op.pass_allowed = PASS_VANISH
+            op.response_allowed = RESPONSE_NONE
+            return
         if request.node not in m.NODES:
             op.pass_allowed = PASS_NEW | (PASS_VANISH if vanish or settling else 0)
             op.response_allowed = RESPONSE_NONE
             return
-        state = self.core_state(op.arrival)
-        if op.burst is not None and (state != "free" or vanish or lossy or settling):
+        state = self.core_state(op)
+        if op.burst is not None and (state != "free" or vanish or lossy or settling or release):
             raise ScenarioError(f"burst {op.burst[0]} meets a reset")
+        if release == "refused" or state == "busy":
+            op.pass_allowed = PASS_RETRY | (PASS_VANISH if vanish else 0)
+            op.response_allowed = RESPONSE_NONE
+            return
         if settling:
             op.pass_allowed = PASS_VANISH | PASS_RETRY | (PASS_ACCEPTED if state == "free" else 0)
             op.response_allowed = RESPONSE_NONE | (RESPONSE_DONE if state == "free" else 0)
             op.executed = state == "free"
             return
-        if state == "busy":
-            op.pass_allowed = PASS_RETRY | (PASS_VANISH if vanish else 0)
-            op.response_allowed = RESPONSE_NONE
-            return
         if state == "open":
-            if not any(low - 20 <= op.arrival < low + 20 for low, _ in self.scenario.resets):
-                raise ScenarioError(f"request {op.index} reaches node {request.node} at {op.arrival}, "
-                                    f"when the clearing walk may or may not be over")
-            op.pass_allowed = PASS_RETRY | PASS_ACCEPTED | (PASS_VANISH if vanish else 0)
-            op.response_allowed = RESPONSE_DONE | RESPONSE_RETRY | (RESPONSE_NONE if vanish or lossy else 0)
+            raise ScenarioError(f"request {op.index} reaches node {request.node} at {op.arrival}, "
+                                f"when the clearing walk may or may not be over")
+        if state in ("retry", "either"):
+            op.pass_allowed = PASS_ACCEPTED | (PASS_RETRY if state == "either" else 0) | (PASS_VANISH if vanish else 0)
+            op.response_allowed = RESPONSE_RETRY | (RESPONSE_NONE if vanish or lossy else 0)
             op.mask = 0
             return
         op.pass_allowed = PASS_ACCEPTED | (PASS_VANISH if vanish else 0)
         op.response_allowed = RESPONSE_DONE
         op.executed = True
-        for low, _ in self.scenario.resets:
-            if low > 0 and op.arrival < low <= op.arrival + LATENCY + 40:
-                op.response_allowed = RESPONSE_DONE | RESPONSE_RETRY
-                op.mask = 0
+        if state == "late" or state == "done" and not op.quiet:
+            op.response_allowed = RESPONSE_DONE | (RESPONSE_RETRY if state == "late" else 0)
+            op.mask = 0
         if op.burst is not None:
             if op.burst[1] >= HELD_MAX:
                 op.pass_allowed = PASS_RETRY
@@ -825,6 +944,12 @@ class Builder:
                 op.value_a = data
             if request.op == m.OP_READ and status == m.ST_RETRY:
                 op.mask = 0
+        for op in self.scenario.ops:
+            if op.outcome is not None and (op.pass_allowed, op.response_allowed) != OUTCOMES[op.outcome]:
+                raise ScenarioError(f"request {op.index} ({op.group or 'ring'}) node {op.request.node} reaches it "
+                                    f"in cycle {op.arrival}, ring_clk edge {self.arrival_edge(op)}: allowed pass "
+                                    f"{op.pass_allowed} and response {op.response_allowed}, the scenario "
+                                    f"expects {op.outcome}")
 
     def check_ambiguity(self, model):
         changes = self.index_changes(model)
@@ -921,41 +1046,48 @@ def hex_word(value, digits):
     return f"{value:0{digits}x}"
 
 
-def write_vectors(builder, model, folder, command):
-    sc = builder.scenario
-    name = sc.name
+def write_vectors(parts, folder, command):
+    """One run's vectors: its case, then the cases played after it in the same run."""
+    name = parts[0][0].scenario.name
     header = f"// generated by {command}\n"
+    controls, beats, cells, ring = [], [], [], []
+    for builder, model in parts:
+        sc = builder.scenario
+        controls += sc.controls
+        measure = sc.text.get("measure")
+        if measure:
+            controls += [(builder.time(measure["from"]), KIND_MEASURE_FROM, 0),
+                         (builder.time(measure["to"]), KIND_MEASURE_TO, 0)]
+        beats += sc.beats
+        cells += model.egress
+        offset = len(ring)
+        for op in sc.ops:
+            word = (op.send << 224) | (op.gap << 216) | (op.request.flit() << 168)
+            word |= (op.pass_allowed << 164) | (op.response_allowed << 160)
+            word |= (op.value_a << 144) | (op.value_b << 128) | (op.mask << 112) | (op.mode << 108)
+            word |= ((op.link + offset if op.mode == DATA_LINKED else op.link) << 92) | (op.send << 60)
+            ring.append(word)
 
-    controls = sorted(sc.controls + [(sc.end, KIND_END, 0)])
-    measure = sc.text.get("measure")
-    if measure:
-        controls += [(builder.time(measure["from"]), KIND_MEASURE_FROM, 0),
-                     (builder.time(measure["to"]), KIND_MEASURE_TO, 0)]
+    controls.append((parts[-1][0].scenario.end, KIND_END, 0))
     controls.sort()
     lines = [hex_word(len(controls), 16)]
     lines += [hex_word((time << 32) | (kind << 24) | value, 16) for time, kind, value in controls]
     (folder / f"{name}_control.hex").write_text(header + "\n".join(lines) + "\n")
 
-    beats = sorted(sc.beats)
+    beats = sorted(beats)
     lines = [hex_word(len(beats), 16)]
     for time, port, first, ctx, seq in beats:
         lines.append(hex_word((time << 32) | (port << 30) | (first << 29) | (ctx << 23) | seq, 16))
     (folder / f"{name}_ingress.hex").write_text(header + "\n".join(lines) + "\n")
 
-    cells = sorted(model.egress, key=lambda e: (e.time, e.port))
+    cells = sorted(cells, key=lambda e: (e.time, e.port))
     lines = [hex_word(len(cells), 16)]
     for e in cells:
         lines.append(hex_word((e.time << 32) | (e.port << 30) | (e.ctx << 24) | (e.cell.port << 22)
                               | (e.cell.ctx << 16) | e.cell.seq, 16))
     (folder / f"{name}_egress.hex").write_text(header + "\n".join(lines) + "\n")
 
-    lines = [hex_word(len(sc.ops), 64)]
-    for op in sc.ops:
-        word = (op.send << 224) | (op.gap << 216) | (op.request.flit() << 168)
-        word |= (op.pass_allowed << 164) | (op.response_allowed << 160)
-        word |= (op.value_a << 144) | (op.value_b << 128) | (op.mask << 112) | (op.mode << 108)
-        word |= (op.link << 92) | (op.send << 60)
-        lines.append(hex_word(word, 64))
+    lines = [hex_word(len(ring), 64)] + [hex_word(word, 64) for word in ring]
     (folder / f"{name}_ring.hex").write_text(header + "\n".join(lines) + "\n")
 
 
@@ -966,6 +1098,10 @@ def summary(builder, model):
             f"{len(sc.ops)} ring requests ({retries} answered retry), switchovers {len(builder.switches)}")
 
 
+def run_of(path):
+    return tomllib.loads(path.read_text()).get("run", path.stem)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="scenario files (default: every tests/cases/*.toml)")
@@ -973,19 +1109,40 @@ def main():
     args = parser.parse_args()
     paths = [Path(case) for case in args.cases] or sorted(CASES.glob("*.toml"))
     args.out.mkdir(parents=True, exist_ok=True)
-    failed = False
+
+    # A case that names another run is played after that run's own case
+    runs = {}
     for path in paths:
-        text = tomllib.loads(path.read_text())
-        builder = Builder(path.stem, text)
-        try:
-            model = builder.build()
-        except (ScenarioError, m.ModelError) as error:
-            print(f"{path.stem}: {error}", file=sys.stderr)
+        runs.setdefault(run_of(path), [])
+    for path in sorted(CASES.glob("*.toml")):
+        if run_of(path) in runs:
+            runs[run_of(path)].append(path)
+
+    failed = False
+    for run, members in runs.items():
+        members.sort(key=lambda path: (path.stem != run, tomllib.loads(path.read_text()).get("start", 0)))
+        if members[0].stem != run:
+            print(f"{run}: no case of that name", file=sys.stderr)
             failed = True
             continue
-        command = f"python3 model/gen_vectors.py tests/cases/{path.name}"
-        write_vectors(builder, model, args.out, command)
-        print(summary(builder, model))
+        parts = []
+        for path in members:
+            text = tomllib.loads(path.read_text())
+            builder = Builder(path.stem, text)
+            try:
+                model = builder.build()
+                if parts and builder.origin <= parts[-1][0].scenario.end:
+                    raise ScenarioError(f"starts at {builder.origin}, before {parts[-1][0].scenario.name} "
+                                        f"ends at {parts[-1][0].scenario.end}")
+            except (ScenarioError, m.ModelError) as error:
+                print(f"{path.stem}: {error}", file=sys.stderr)
+                failed = True
+                break
+            parts.append((builder, model))
+            print(summary(builder, model))
+        else:
+            command = "python3 model/gen_vectors.py " + " ".join(f"tests/cases/{path.name}" for path in members)
+            write_vectors(parts, args.out, command)
     return 1 if failed else 0
 
 

@@ -443,3 +443,67 @@ def test_hold_off_inputs_hold_sixteen_entries_with_their_output_unused():
                        if (address - m.FABRIC_CALENDAR) >> 9 == port and value & 0x8000]
             assert len(entries) == 16
             assert all(value & 3 != port for value in calendar.values())
+
+
+def ring_only(requests, resets):
+    text = {"reset": resets, "ring": requests}
+    builder = g.Builder("window", text)
+    builder.build()
+    return builder
+
+
+@pytest.mark.parametrize("node, edges", [("top", 2), ("slice0", 4), ("fabric", 4), ("slice2", 4)])
+def test_core_reset_window_edges(node, edges):
+    outcomes = {}
+    for offset in range(-100, 60, 3):
+        builder = ring_only([{"at": f"A2{offset:+d}", "node": node, "read": "ID"}],
+                            [{"kind": "core", "assert": "R+700", "release": "R+760"}])
+        low = builder.scenario.resets[1][0]
+        op = builder.scenario.ops[0]
+        arrival_ps = g.ring_posedge_ps(builder.arrival_edge(op))
+        flag_ps = g.posedge_ps(low + edges)
+        ring_edges_between = sum(1 for n in range(op.ring_cycle - 10, op.ring_cycle + 10)
+                                 if flag_ps < g.ring_posedge_ps(n) < arrival_ps)
+        if arrival_ps > flag_ps and ring_edges_between >= 2:
+            wanted = (g.PASS_RETRY, g.RESPONSE_NONE)
+        elif op.arrival - low <= edges - 6:
+            wanted = (g.PASS_ACCEPTED, g.RESPONSE_DONE)
+        else:
+            wanted = (g.PASS_ACCEPTED, g.RESPONSE_RETRY)
+        assert (op.pass_allowed, op.response_allowed) == wanted, (offset, op.arrival - low)
+        outcomes[wanted] = True
+    assert len(outcomes) == 3
+
+
+def test_requests_are_still_taken_twenty_cycles_into_a_reset():
+    builder = built("reset_window")[0]
+    starts = [low for low, _ in builder.scenario.resets[1:]]
+    late = [op for op in builder.scenario.ops
+            if op.outcome == "retry" and any(20 <= op.arrival - low < 40 for low in starts)]
+    assert {op.request.node for op in late} == {m.NODE_TOP, m.NODE_FABRIC, 4, 6}
+
+
+@pytest.mark.parametrize("node", ["top", "slice0", "fabric"])
+def test_ring_reset_release_edges(node):
+    requests = [{"at": "R+700", "node": node, "read": "ID", "gap": 1} for _ in range(10)]
+    builder = ring_only(requests, [{"kind": "ring", "assert": "R+600", "release": "R+700"}])
+    release = builder.scenario.ring_resets[0][1]
+    quiet = g.TOP_RING_QUIET if node == "top" else g.RING_QUIET
+    for op in builder.scenario.ops:
+        sent = op.ring_cycle - release
+        if sent <= 2:
+            wanted = (g.PASS_VANISH, g.RESPONSE_NONE)
+        elif builder.arrival_edge(op) - release <= quiet:
+            wanted = (g.PASS_RETRY, g.RESPONSE_NONE)
+        else:
+            wanted = (g.PASS_ACCEPTED, g.RESPONSE_DONE)
+        assert (op.pass_allowed, op.response_allowed) == wanted, sent
+    assert [op.ring_cycle - release for op in builder.scenario.ops] == list(range(10))
+
+
+def test_reset_window_plays_after_reset_core():
+    host, _ = built("reset_core")
+    guest, _ = built("reset_window")
+    assert g.run_of(g.CASES / "reset_window.toml") == "reset_core"
+    assert guest.origin > host.scenario.end
+    assert all(op.outcome for op in guest.scenario.ops if op.burst is None)

@@ -16,7 +16,7 @@ TB_CELLS ?= $(if $(wildcard rtl/models/cells/*.v rtl/models/cells/*.sv),,tb/ICGx
 TB_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                       -Wno-ZERODLY --x-initial unique --x-assign unique -j $(TB_THREADS)
 
-.PHONY: bench bench-four-state vectors model-test
+.PHONY: bench bench-four-state bench-bad vectors model-test
 
 vectors:
 	python3 model/gen_vectors.py
@@ -24,11 +24,15 @@ vectors:
 model-test:
 	python3 -m pytest -q model/test_tsf_model.py
 
+# $(call tb_build,FOLDER,RTL)
+define tb_build
+	@mkdir -p $(1)
+	$(SIM_VERILATOR) $(TB_VERILATOR_FLAGS) --top-module tsf_tb --Mdir $(1) -o bench \
+	  $(2) $(TB_CELLS) $(TB_SOURCES) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+endef
+
 $(TB_BUILD)/verilator/bench: $(TB_RTL) $(TB_CELLS) $(TB_SOURCES)
-	@mkdir -p $(TB_BUILD)/verilator
-	$(SIM_VERILATOR) $(TB_VERILATOR_FLAGS) --top-module tsf_tb --Mdir $(TB_BUILD)/verilator -o bench \
-	  $(TB_RTL) $(TB_CELLS) $(TB_SOURCES) > $(TB_BUILD)/verilator/build.log 2>&1 \
-	  || (tail -20 $(TB_BUILD)/verilator/build.log; exit 1)
+	$(call tb_build,$(@D),$(TB_RTL))
 
 # A run passes when it exits cleanly, its last line is BENCH PASS and nothing failed on the way
 define tb_judge
@@ -58,3 +62,21 @@ bench-four-state: vectors
 	  seconds=$$($(tb_seconds)); \
 	  $(call tb_judge,$$log,$$run); \
 	done; exit $$status
+
+# Bad input: the fabric node's busy flag set one cycle late at a core reset, patched into a copy
+# of the RTL. This passes only when the reset_core run fails on the fabric's first refused request.
+TB_BAD_PATCH := tests/cases/reset_window_bad/late_busy_flag.patch
+TB_BAD := $(TB_BUILD)/bad
+
+bench-bad: $(TB_BAD_PATCH) $(TB_SOURCES)
+	@rm -rf $(TB_BAD) && mkdir -p $(TB_BAD)
+	@cp -r rtl $(TB_BAD)/rtl
+	@patch -s -p1 -d $(TB_BAD) < $(TB_BAD_PATCH)
+	@echo "bench on $(TB_BAD_PATCH), expected to fail"
+	$(call tb_build,$(TB_BAD)/verilator,$(patsubst rtl/%,$(TB_BAD)/rtl/%,$(TB_RTL)))
+	@log=$(TB_BAD)/reset_core.log; \
+	  $(TB_BAD)/verilator/bench +test=reset_core +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && grep -q '^BENCH FAIL' $$log \
+	     && grep -qE '^ERROR .*\(node 1 address 0000\) comes back with status 1, allowed mask 4' $$log; then \
+	    echo "PASS bench-bad: the bench failed as it must"; grep -m2 '^ERROR' $$log; \
+	  else echo "FAIL bench-bad: the broken RTL was not caught (exit $$code), log $$log"; exit 1; fi

@@ -186,7 +186,9 @@ module tsf_tb;
   initial begin : load
     string folder;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
-      period_fs = longint'(period_ns * 1.0e6 + 0.5);
+      // The cast rounds already. The period must equal the vector generator's to the
+      // femtosecond, or ring_clk drifts against clk over a run.
+      period_fs = longint'(period_ns * 1.0e6);
     end
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("report_limit=%d", report_limit));
