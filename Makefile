@@ -10,6 +10,7 @@ all: layout
 -include tools/checks.mk
 -include flow/flow.mk
 -include tb/tb.mk
+-include eco/respin.mk
 -include tb/fabric.mk
 -include tools/power.mk
 -include scripts/targets/targets.mk
