@@ -20,6 +20,7 @@ set spare_share [setting spares.share]
 set spare_set [setting spares.set]
 set spare_ring_flops [setting spares.ring_flops]
 set spare_ring_node [setting spares.ring_node]
+set spare_flop_reach [setting spares.flop_reach]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -162,12 +163,7 @@ foreach segment $sampled_rows {
   }
 }
 
-# Sets: enough for the share, at least one a group, the remainder one more in
-# each of the first groups
 set group_count [llength $groups]
-set total_sets [expr {max($group_count, int(ceil($spare_share / 100.0 * $cell_area / $set_area)))}]
-set sets_low [expr {$total_sets / $group_count}]
-set sets_extra [expr {$total_sets % $group_count}]
 
 # The ring node's group: the one nearest the centre of the node's cells
 set node_x 0.0
@@ -197,6 +193,56 @@ foreach group $groups index [lsearch -all $groups *] {
   }
 }
 
+# Spare flops go only where clk leaves already run: a group holds flops when
+# a register of the level on clk stands within the flop reach (um). At the
+# top, groups in the channels and edge rows then hold gates alone, since a
+# flop there would pull a new branch of the top's tree across the die.
+set clk_sinks {}
+foreach cell [all_registers -clock clk -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] ix iy
+  lappend clk_sinks [list [um $ix] [um $iy]]
+}
+proc near_clk_sink {x y} {
+  foreach sink $::clk_sinks {
+    lassign $sink sx sy
+    if {abs($sx - $x) + abs($sy - $y) <= $::spare_flop_reach} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Sets: one in every group, then one more at a time, round the groups, until
+# the spares make up their share of the cell area. A group without flops holds
+# the set's gates and ties alone.
+set gate_area 0.0
+foreach cell $set_cells {
+  lassign $cell role master
+  if {$role ne "flop"} {
+    set gate_area [expr {$gate_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set group_sets {}
+set group_flops {}
+set planned 0.0
+foreach group $groups {
+  set with_flops [near_clk_sink {*}$group]
+  lappend group_flops $with_flops
+  lappend group_sets 1
+  set planned [expr {$planned + ($with_flops ? $set_area : $gate_area)}]
+}
+set wanted [expr {$spare_share / 100.0 * $cell_area}]
+for {set turn 0} {$planned < $wanted} {incr turn} {
+  set index [expr {$turn % $group_count}]
+  lset group_sets $index [expr {[lindex $group_sets $index] + 1}]
+  set planned [expr {$planned + ([lindex $group_flops $index] ? $set_area : $gate_area)}]
+}
+set total_sets [tcl::mathop::+ {*}$group_sets]
+
 # Nets the spares hang on
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
@@ -221,15 +267,24 @@ proc place_spare {inst x y} {
 }
 
 set created 0
+set flop_groups 0
 set spare_area 0.0
 set tie_nets {}
 foreach group $groups index [lsearch -all $groups *] {
   lassign $group gx gy
   set prefix [format "spare_g%03d_" $index]
   set cells {}
-  set sets [expr {$sets_low + ($index < $sets_extra ? 1 : 0)}]
+  set sets [lindex $group_sets $index]
+  set with_flops [lindex $group_flops $index]
+  if {$with_flops} {
+    incr flop_groups
+  }
   for {set copy 0} {$copy < $sets} {incr copy} {
-    set cells [concat $cells $set_cells]
+    foreach cell $set_cells {
+      if {$with_flops || [lindex $cell 0] ne "flop"} {
+        lappend cells $cell
+      }
+    }
   }
   if {$index == $ring_group} {
     for {set flop 0} {$flop < $spare_ring_flops} {incr flop} {
@@ -294,9 +349,9 @@ foreach tie_net $tie_nets {
 global_connect
 
 set share [expr {100.0 * $spare_area / ($cell_area + $spare_area)}]
-set spare_report [format "spares: %d groups (%d on the grid, %d added for reach), %d sets of %.3f um2, %d cells,\
- %.1f um2 = %.2f%% of %.1f um2 of cells, ring_clk flops in group %d (%.1f um from the node)" \
-  $group_count $grid_points $fill_points $total_sets $set_area $created $spare_area $share \
+set spare_report [format "spares: %d groups (%d on the grid, %d added for reach, %d with clk flops), %d sets of\
+ %.3f um2 (with flops), %d cells, %.1f um2 = %.2f%% of %.1f um2 of cells, ring_clk flops in group %d (%.1f um from the node)" \
+  $group_count $grid_points $fill_points $flop_groups $total_sets $set_area $created $spare_area $share \
   [expr {$cell_area + $spare_area}] $ring_group $best]
 puts $spare_report
 set spare_file [open $build/4_spares.txt w]

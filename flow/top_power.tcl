@@ -52,7 +52,20 @@ set upper_width [setting power.upper_width]
 set upper_pitch [setting power.upper_pitch]
 set upper_offset [setting power.upper_offset]
 set upper_spacing [expr {$upper_pitch / 2 - $upper_width}]
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch [setting power.m7_pitch] -offset 1.0 \
+# Sign-off draws a partition's current from each of its M6 pins at the
+# partition's centre line, so a pair of M7 straps stands on the fabric's centre
+# line; the slices' centres fall on the same grid within 0.05 um.
+set m7_width 0.544
+set m7_spacing 0.128
+set m7_pitch [setting power.m7_pitch]
+set core_x0 [[$block getCoreArea] xMin]
+set fabric_box [[$block findInst u_fabric] getBBox]
+set fabric_centre [expr {([$fabric_box xMin] + [$fabric_box xMax]) / 2.0}]
+set dbu [$block getDbUnitsPerMicron]
+set m7_offset [expr {fmod(($fabric_centre - $core_x0) / $dbu - ($m7_width + $m7_spacing) / 2.0 + $m7_pitch, $m7_pitch)}]
+puts [format "M7 pairs every %.3f um from an offset of %.3f um, one pair on the fabric's centre line at %.3f um" \
+  $m7_pitch $m7_offset [expr {$fabric_centre / double($dbu)}]]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
   -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width $upper_width -spacing $upper_spacing -pitch $upper_pitch \
   -offset $upper_offset -extend_to_boundary
@@ -62,7 +75,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [setting power.block_cells]
+# The channel straps stop a halo short of each partition: where a channel's M6
+# strap meets a partition's M6 pin end to end, the router read a 48 nm gap
+# between the two as a spacing fault.
+define_pdn_grid -name blocks -voltage_domains CORE -macro -cells [setting power.block_cells] \
+  -halo [setting floorplan.halo]
 add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
