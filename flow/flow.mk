@@ -114,7 +114,7 @@ $(BUILD)/%/7_global_route.stamp: $(BUILD)/%/6_cts.odb $$(SDC_$$*) $(SDC_SHARED) 
 $(BUILD)/%/7_global_route.odb: $(BUILD)/%/7_global_route.stamp
 	$(call pnr,$*,global_route)
 
-$(BUILD)/%/8_route.stamp: $(BUILD)/%/7_global_route.odb $$(SDC_$$*) $(SDC_SHARED) $(FLOW_DIR)/route.tcl $(ROUTE_REPAIR_HOOK) \
+$(BUILD)/%/8_route.stamp: $(BUILD)/%/7_global_route.odb $$(SDC_$$*) $(SDC_SHARED) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/spare_stubs.tcl $(ROUTE_REPAIR_HOOK) \
 		$(FLOW_DIR)/common.tcl $(FLOW_DIR)/%.cfg FORCE
 	$(stamp)
 
@@ -242,7 +242,7 @@ $(TOP_DIR)/7_global_route.stamp: $(TOP_DIR)/6_cts.odb $(FLOW_DIR)/top_global_rou
 $(TOP_DIR)/7_global_route.odb: $(TOP_DIR)/7_global_route.stamp
 	$(call top_pnr,top_global_route)
 
-$(TOP_DIR)/8_route.stamp: $(TOP_DIR)/7_global_route.odb $(FLOW_DIR)/top_route.tcl $(FLOW_DIR)/route.tcl $(ROUTE_REPAIR_HOOK) \
+$(TOP_DIR)/8_route.stamp: $(TOP_DIR)/7_global_route.odb $(FLOW_DIR)/top_route.tcl $(FLOW_DIR)/route.tcl $(FLOW_DIR)/spare_stubs.tcl $(ROUTE_REPAIR_HOOK) \
 		$(TOP_INPUTS) FORCE
 	$(stamp)
 

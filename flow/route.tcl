@@ -12,6 +12,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 global_route_counted
 
 file delete -force $build/8_route_drc.rpt
+source $flow_dir/spare_stubs.tcl
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -output_drc $build/8_route_drc.rpt
 
@@ -19,6 +20,8 @@ detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
 if {[info exists ::env(ROUTE_REPAIR_HOOK)] && $::env(ROUTE_REPAIR_HOOK) ne ""} {
   source $::env(ROUTE_REPAIR_HOOK)
 }
+
+count_spare_stubs
 
 # Antennas after the router's own cure
 set antenna_nets [check_antennas]
