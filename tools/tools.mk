@@ -11,6 +11,7 @@ EQUIV := eqcheck
 
 # Hooks that the layout stages source
 export ROUTE_REPAIR_HOOK := $(CURDIR)/tools/hooks/route_repair.tcl
+export WIRING_CHECK_HOOK := $(CURDIR)/tools/hooks/wiring_check.tcl
 TOOL_VERSIONS = $(shell $(SYNTH) --version; $(EQUIV) --version)
 
 # Slow-corner libraries
