@@ -9,6 +9,7 @@ all: layout
 -include tools/sim.mk
 -include tools/checks.mk
 -include flow/flow.mk
+-include eco/eco.mk
 -include tb/tb.mk
 -include eco/respin.mk
 -include tb/fabric.mk

@@ -115,15 +115,186 @@ Flag alone                  ``respin_reset``        as on the base
 Open items
 ----------
 
-* A spare gate's output pin has no via in the base layout, so connecting it
-  needs a new via from M1 to M2. The frozen check of sign-off counts such a
-  via as a change on M1: on a copy of the top's routed layout with one M1 via
-  moved by 36 nm it reported ``fail layer/M1``. The layout change needs either
-  output stubs on the spares of the base or a ruling on via landings inside
-  an M1 pin.
 * Sign-off keeps all runs of a bench under 40 s together. Every switchover
   of the respin waits up to a frame, so the respin's three cases already take
   about 30 s, and its sign-off bench can hold only those.
 * The patched testbench was not run in the four-state simulator.
-* The layout change itself, its equivalence with the patched RTL and the
-  respin's sign-off runs are still to come.
+* The layout change at the top, the equivalence of both changed netlists
+  with the patched RTL and the respin's sign-off runs are still to come
+  (section Layout change).
+
+Layout change
+-------------
+
+The missed-replay flag is added to the slice's routed database by
+``eco/eco_slice.tcl``, a session of the router that ``eco/eco.mk`` runs. It
+builds the flop's new next state from nine spare gates, reuses the kept
+``STATUS`` bit 15 flop in place, and moves no cell and no shape through M1.
+The switchover change at the top has no script yet.
+
+Gates
+~~~~~
+
+Every register of the kit's scan library gives ``QN`` alone, so each register
+input below is the complement of the register. The table is written out in
+the script in the same form.
+
+=======================  =====  ================================================  ============================
+Net                      Gate   Inputs                                            Value
+=======================  =====  ================================================  ============================
+``respin_status_local``  NOR2   ``local_pending``, ``target_q[0]``                local_pending & target_q[0]
+``respin_status_write``  NOR2   ``cfg_write``, ``cfg_addr[0]``                    cfg_write & cfg_addr[0]
+``respin_status_hit_n``  NAND2  the two nets above                                complement of their AND
+``respin_data_bit15``    INV    ``cfg_wdata[15]``                                 cfg_wdata[15]
+``respin_data_clear_n``  NAND2  ``target_q[1]``, ``respin_data_bit15``            complement of
+                                                                                  !target_q[1] & cfg_wdata[15]
+``respin_status_clear``  NOR2   ``respin_status_hit_n``, ``respin_data_clear_n``  status_clear
+``respin_flag_hold_n``   AO21   A1 and A2 ``respin_status_clear``, B the flag     !flag | status_clear
+``respin_flag_next``     NAND2  ``respin_flag_hold_n``, ``empty_event``           empty_event |
+                                                                                  (flag & !status_clear)
+``respin_flag_d``        AO21   A1 ``rst``, A2 ``respin_flag_next``, B tied       !rst & respin_flag_next
+=======================  =====  ================================================  ============================
+
+The respin document's budget counts eight gates for the flag. We use nine,
+because the decode also reads ``target_q[1]`` and so gives exactly the RTL's
+``status_clear`` (``target_q`` equal to ``TARGET_LOCAL``). The last AO21
+keeps its B input on the tie net and works as an AND gate.
+
+Each gate takes the nearest free spare of its type, measured from the
+drivers of its inputs (and, for the last gate, the flag flop). A spare is
+free while all its inputs sit on its group's tie net and its output has a
+net of its own with a via on the pin.
+
+How M1 stays unchanged
+~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen check of sign-off compares the V1 vias of the layout with those
+of the start, because each one has an M1 landing. Edited copies of the
+routed slice show what it counts on M1:
+
+================================================================  ==========
+Edit                                                              layer/M1
+================================================================  ==========
+A spare input moved from its tie net to a new net, with its via   pass
+kept in place
+A new via whose M1 landing lies wholly inside a spare output's    fail
+M1 pin
+A spare input's via moved 36 nm along its pin, still inside it    fail
+================================================================  ==========
+
+So a via may change its net but never its place, and no pin can get a new
+one, even where the merged M1 shapes (and so the XOR) stay the same. Every
+pin that the change connects must therefore have its via in the base
+layout. A spare input has one, from its tie net. A spare output has none
+unless the base gives it one (see below).
+
+The script keeps every pin's via where it is:
+
+* A spare input that moves to a new net takes its via with it, and so does
+  the flag flop's D pin, which the router reaches on its own M2 shape.
+* A tie net that loses pins keeps only the vias of the pins that stay on it
+  and is routed again between them. The flop's old tie net keeps its one via
+  and a 36 nm M2 stub, so that the router does not drop the lone via.
+* The router places a pin's via where it likes and took most of the kept
+  vias away in a first try (25 vias moved). Before detailed routing the
+  script covers the M1 shapes of every pin of the touched nets with V1
+  blockages that leave a 54 nm opening at the pin's old via, and it removes
+  them afterwards.
+* Two vias of one tie net that stand less than 59 nm apart on one M2 track
+  are joined by the tie net's wire. Once one of them moves to another net,
+  their M2 landings face each other closer than the end-of-line space, and no
+  route can mend that (seven violations in a second try). The script passes
+  over a spare whose moved pins would leave such a pair.
+
+At the end the script compares every V1 via with the start and fails when
+one was added or removed, when the router leaves a violation, or when the
+router's wiring check (a hook of ``tools/``) finds more faults than before.
+
+What the base layout provides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare gate output (NAND2, NOR2, INV, AO21 and AO22) has a net of its
+own, drawn by ``flow/spare_stubs.tcl`` in the base's route stage, named after the pin (``spare_g044_nor2_y``), with a V1 via and a short M2
+stub, drawn before detailed routing and held by ``dont_touch``. The spare
+flops need nothing, since their ``QN`` pins already drive the scan chains.
+
+* The via's M1 landing (18 by 22 nm) lies wholly inside a vertical M1 shape of
+  the pin, at the shape's centre in x and on the M2 track nearest the cell's
+  middle row.
+* The stub runs 36 nm along that track towards the cell's centre, which gives
+  the M2 its minimum area.
+
+The router routes the tie nets around the stubs. On the trial layout of the
+slice, 944 stubs drawn into the global route's database left 929 with their
+via after detailed routing; the route stage ended with no violation, and
+setup and hold WNS moved from 4.6 and 11.6 ps to 4.8 and 11.0 ps. The route
+stage counts the spares whose output still has its via
+(``build/<level>/8_stubs.txt``), since the change can use no others. Each stub counts as two dead ends in the router's wiring check
+(1,858 on the slice), while sign-off's routing check passes with them.
+
+Results
+~~~~~~~
+
+On the trial layout of the slice with the output stubs:
+
+==============================================  =================================================
+Figure                                          Result
+==============================================  =================================================
+Gates                                           9 (3 NOR2, 3 NAND2, 1 INV, 2 AO21), limit under 30
+Spares passed over for facing line ends         29
+Nets rerouted                                   23 (sign-off's ``nets_rerouted`` reads 32)
+Longest new wire                                ``respin_flag_d``, 57.7 um
+V1 vias added or removed                        0
+Router violations, antenna nets                 0, 0
+Setup and hold WNS                              4.8 ps and 11.0 ps, as at the start
+Run time                                        17 s wall, 9.5 s of it for the change (4 threads)
+Sign-off ``frozen``                             pass, 8 of 8 items
+Sign-off ``routing`` and ``placement``          pass (0 opens, 0 shorts, 0 rule violations)
+XOR against the base's GDS                      19 layers through M1 identical, V1 identical,
+                                                M2 to M6 changed
+==============================================  =================================================
+
+The two AO21 gates came from groups 17.8 um and 57 um away, because most
+nearer AO21 spares have the vias of A2 and B side by side on one track. The
+base router places those vias. Seeding them on alternate tracks before
+detailed routing did not help, since the router chose its own places again
+(80 spares passed over), so holding them would need the same kind of V1
+blockages in the base's route stage.
+
+Make targets
+~~~~~~~~~~~~
+
+``eco/eco.mk`` is read by the project's ``Makefile`` after ``flow/flow.mk``.
+``ECO_START_<level>`` names the start database and ``ECO_BASE_GDS_<level>``
+the GDS to compare with. Both default to the base's final layout, and the
+results go to ``ECO_BUILD`` (``build/respin/<level>/``).
+
+=====================  ================================================================
+Target                 What it does
+=====================  ================================================================
+``eco-tsf_slice``      Runs the change and writes the database, DEF, netlist, SPEF,
+                       ``eco_report.txt`` and ``eco.json``. It fails when the change
+                       is not clean.
+``eco-gds-tsf_slice``  Merges the changed DEF with the cell layouts, as the base's GDS
+                       is made.
+``eco-xor-tsf_slice``  XOR of the changed GDS against the base's with
+                       ``scripts/gds_xor.py``, which fails when a layer through M1
+                       differs.
+``eco-xor-bad``        Runs the XOR on the made-up layouts of ``tests/cases/xor_bad/``:
+                       an M1 shape moved by 36 nm must fail it, a missing file must stop
+                       it, and an M2 wire moved must pass.
+=====================  ================================================================
+
+The XOR reads the layer names from the kit's KLayout layer properties and
+LEF/DEF map. Every layer that is not M2 to M9 or V1 to V9 counts as a layer
+through M1 (front-end layers, implants, V0, M1 and the outline), and a layer
+that neither names stops it.
+
+Not done
+~~~~~~~~
+
+* The switchover change at the top.
+* The equivalence of the changed netlist with the patched RTL, and timing
+  sign-off of the changed slice.
+* All figures come from a trial layout of the base with the stubs added; the
+  base flow now draws them, and the change has still to run on its layout.

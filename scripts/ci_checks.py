@@ -29,6 +29,7 @@ CHECKS = [
     ("bench-rejects-bad-input", "make -s bench-bad"),
     ("respin-bench", "make -s respin-bench"),
     ("spares-check-rejects-bad-input", "make -s target-spares-bad"),
+    ("xor-rejects-bad-input", "make -s eco-xor-bad"),
     *[(f"function-{level}", signoff(level, "lock,design,bench,mutants,coverage", f"{level}-function")) for level in LEVELS],
     *[(f"place-{level}", f"make -s place-{level}") for level in LEVELS],
     ("equiv-tsf_slice-placed", "make -s equiv-placed-tsf_slice"),

@@ -1,0 +1,66 @@
+# Layout change of the respin on the routed databases. PNR, PYTHON and the
+# flow's folders and libraries come from tools/tools.mk and flow/flow.mk.
+
+ECO_BUILD ?= $(BUILD)/respin
+ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ECO_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyp
+ECO_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+ECO_XOR_THREADS ?= 4
+
+# Start database and GDS of each level: the base's final layout unless given
+ECO_START_tsf_slice ?= $(BUILD)/tsf_slice/final/tsf_slice.odb
+ECO_BASE_GDS_tsf_slice ?= $(BUILD)/tsf_slice/final/tsf_slice.gds
+
+# One session of the place-and-route tool on a level's change: $(call eco_pnr,LEVEL,SCRIPT)
+eco_pnr = mkdir -p $(ECO_BUILD)/$(1)/logs && cd $(PROJECT_DIR) && \
+	LEVEL=$(1) BUILD_DIR=$(ECO_BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_THREADS=$(FLOW_THREADS) SETTINGS=$(FLOW_DIR)/$(1).cfg SDC=$(SDC_$(1)) ECO_START=$(ECO_START_$(1)) \
+	/usr/bin/time -f '%e s wall, %M kB peak' -o $(ECO_BUILD)/$(1)/logs/$(2).time \
+	$(PNR) -exit -no_splash -log $(ECO_BUILD)/$(1)/logs/$(2).log $(PROJECT_DIR)/eco/$(2).tcl
+
+# Slice: the missed-replay flag
+$(ECO_BUILD)/tsf_slice/eco.json: $(ECO_START_tsf_slice) $(PROJECT_DIR)/eco/eco_slice.tcl $(FLOW_DIR)/common.tcl \
+		$(FLOW_DIR)/tsf_slice.cfg $(SDC_tsf_slice) $(SDC_SHARED)
+	@rm -f $@
+	$(call eco_pnr,tsf_slice,eco_slice)
+	@cat $(ECO_BUILD)/tsf_slice/eco_report.txt
+
+# GDS of a changed level, merged as the base's is
+$(ECO_BUILD)/%/gds.done: $(ECO_BUILD)/%/eco.json $(FLOW_DIR)/gds.py
+	$(PYTHON) $(FLOW_DIR)/gds.py --def $(ECO_BUILD)/$*/$*.def --tech $(ECO_TECH) \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) \
+		--allow-empty '^fakeram' --out $(ECO_BUILD)/$*/$*.gds
+	touch $@
+
+# Layers through M1 against the base's GDS
+eco_xor = $(ECO_PYTHON) $(PROJECT_DIR)/scripts/gds_xor.py --layer-map $(ECO_LAYER_MAP) --tech $(ECO_TECH) \
+	--threads $(ECO_XOR_THREADS)
+
+define eco_level
+.PHONY: eco-$(1) eco-gds-$(1) eco-xor-$(1)
+eco-$(1): $(ECO_BUILD)/$(1)/eco.json
+eco-gds-$(1): $(ECO_BUILD)/$(1)/gds.done
+eco-xor-$(1): $(ECO_BUILD)/$(1)/gds.done
+	$(eco_xor) $(ECO_BASE_GDS_$(1)) $(ECO_BUILD)/$(1)/$(1).gds --report $(ECO_BUILD)/$(1)/xor.txt
+endef
+$(foreach level,tsf_slice,$(eval $(call eco_level,$(level))))
+
+# Bad inputs of the XOR: one M1 shape moved must fail it (exit 1), a change on
+# M2 alone must pass, and a missing file must stop it (exit 2).
+ECO_XOR_CASES := $(ECO_BUILD)/xor_bad
+.PHONY: eco-xor-bad
+eco-xor-bad:
+	@mkdir -p $(ECO_XOR_CASES)
+	$(ECO_PYTHON) tests/cases/xor_bad/generate.py --out $(ECO_XOR_CASES)
+	@$(eco_xor) $(ECO_XOR_CASES)/base.gds $(ECO_XOR_CASES)/m1_moved.gds; status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "bad input: m1_moved fails, as it must"; \
+	  else echo "bad input: m1_moved gave exit $$status, not 1"; exit 1; fi
+	@$(eco_xor) $(ECO_XOR_CASES)/base.gds $(ECO_XOR_CASES)/missing.gds; status=$$?; \
+	  if [ $$status -eq 2 ]; then echo "bad input: a missing file stops the XOR, as it must"; \
+	  else echo "bad input: a missing file gave exit $$status, not 2"; exit 1; fi
+	@$(eco_xor) $(ECO_XOR_CASES)/base.gds $(ECO_XOR_CASES)/m2_moved.gds || \
+	  { echo "good input: m2_moved does not pass"; exit 1; }
+	@echo "good input: m2_moved passes"
+
+eco: eco-xor-tsf_slice
+.PHONY: eco
