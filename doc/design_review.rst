@@ -211,3 +211,73 @@ went ahead.
        defined relative to ``frame_ref`` and its slots, and the mapper and
        the calendar software must keep every cell inside it.
      - Placement model (conforming clients), bench jitter
+
+Review of the first full pass
+-----------------------------
+
+The first full pass (every level to GDS and a whole sign-off run) was read
+against the requirements and the specification once more. Five findings
+came out of it; two of them change the design or its layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - medium
+     - At a release only the top-level bench counts for mutants, and it
+       caught 25 of the fabric's 30, one short: a ring request to the
+       fabric during a core reset and a full request queue at the fabric's
+       node were never exercised.
+     - Bench only. The reset-window case sends requests to the fabric's
+       node on both sides of the reset's edges, and a burst of 24 reads
+       fills its queue. The four survivors left change nothing at the
+       block's ports (testbench notes, section on mutants).
+     - Mutants of the fabric with the top-level bench alone: 26 of 30
+   * - P2
+     - medium
+     - The vector generator expected retry for every ring request that
+       reached its node 20 or more cycles after a core reset started,
+       while the nodes accept requests up to about 24 cycles after it and
+       answer retry: the window was not specified, so neither side was
+       wrong.
+     - Specified: the interface gives per node the cycles in which a
+       request around a core reset is executed, answered retry or
+       refused, and what a ring reset does; the generator follows it. No
+       RTL change.
+     - Bench reset_core with the reset-window case (both edges at each
+       node, an access in the first cycle after each reset); bench-bad
+   * - P3
+     - low
+     - The idle-power ratio came from routed netlists without wire
+       parasitics, at another corner than sign-off's power check.
+     - Measured again on the final netlists with their extracted
+       parasitics at sign-off's power corner (Targets, idle power).
+     - Idle-power target on the final layouts
+   * - P4
+     - low
+     - The specification's size arithmetic still carried the plan's
+       estimates (a slice of 5,000 um2 of cells against about 7,700 as
+       built, a fabric of 4,000 against about 3,200).
+     - The specification's sizes, the SLVT ceilings and the spare areas
+       follow the synthesized and routed figures, with the estimates kept
+       as the starting point (specification, Sizes and Outlines as
+       built).
+     - Synthesis reports and the routed layouts' utilization
+   * - P5
+     - medium
+     - Spare groups add cells among the registers; a spare flop on the
+       ungated clock feeding a gated register in the scan chain set the
+       slice's worst hold path, and the routed slice read +1.0 ps of hold
+       at sign-off once the spares were in, with the routed-layout repair
+       keeping only 3 ps.
+     - The routed-layout repair keeps 10 ps of hold in the partitions
+       (route settings), and the spare flops stand only beside existing
+       clk registers.
+     - Whole sign-off runs of each level, flat timing (run record of the
+       spare pass)
