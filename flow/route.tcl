@@ -4,6 +4,8 @@ source $::env(FLOW_DIR)/common.tcl
 
 set ::clock_tree_built 1
 load_design $build/7_global_route.odb
+# The repair on the routed layout draws from the same cells as placement's.
+set_dont_use [setting place.dont_use]
 set min_layer [setting route.min_layer]
 set max_layer [setting route.max_layer]
 set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
