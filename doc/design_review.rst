@@ -281,3 +281,160 @@ came out of it; two of them change the design or its layout.
        clk registers.
      - Whole sign-off runs of each level, flat timing (run record of the
        spare pass)
+
+Review of the respin specification
+----------------------------------
+
+The respin changes the architecture, so the changed specification (the
+Neepawa-TSF respin document, with the interface it refers to) had a review of
+its own, by readers who had only the requirements and the specification. Each
+finding below is a failing case that they worked through the changed
+specification, with the fix now in the respin document, the interface and the
+integration notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - medium
+     - An arm executed in port cycle 0 of a period j with ``PERIOD`` 255
+       makes B = j + 257, and pending ends at port cycle 32 of j + 258,
+       132,128 cycles (126.0 us) after the start of j. The document gave
+       257 periods and 32 cycles (125.5 us).
+     - Corrected to 258 periods and 32 cycles, 126.0 us. The shortest
+       pending time (1,056 cycles, 1.01 us) is given too.
+     - Bench respin_switchover (arm in ``PERIOD`` 255, pending at the
+       boundary it came too late for and at B, clear after B + 1)
+   * - S2
+     - medium
+     - An arm executed in the last cycle of ``PERIOD`` 254 is pending for
+       only 1.01 us. A ring reset drops its response, the ``STATUS`` read
+       after the reset finds pending 0, and software that follows the
+       advice arms again and switches back at the next frame boundary.
+     - Software keeps the ``PAGE`` read before the arm. After a ring reset
+       the arm was executed if pending is 1 or ``PAGE`` has changed.
+     - Bench respin_flag (ring reset after an arm in ``PERIOD`` 254, then
+       ``STATUS`` with pending 0 and ``PAGE`` changed)
+   * - S3
+     - medium
+     - A slot map write to the shadow half does its read before the lock
+       and finds its next free cycle up to 512 cycles later, after the lock
+       has begun. Nothing said whether it is written or answered retry.
+     - In both revisions a slot map write is checked in every cycle until
+       its write access is issued. Not issued by port cycle 3 of B − 1, it
+       is answered retry and its read has had no effect. Issued in port
+       cycle 3 itself, it writes the word yet is answered retry, which the
+       RTL shows, so after such a retry software reads the word back. Slot
+       tag, calendar and pointer writes are checked once, and the document
+       gives where.
+     - Bench respin_switchover (shadow slot map write done before the
+       notice, one retried in it reads back unchanged). The port cycle 3
+       case cannot be aimed from the ports and was seen only in a
+       simulation of the ingress unit.
+   * - S4
+     - medium
+     - "For the line side, the new page takes effect on a frame boundary"
+       is not what the ports see. Slots 0 and 1 of B close in B − 1, the
+       first new-page grant is at port cycle 7 of B, and the first egress
+       beat under the new tags at port cycle 18 of B + 1.
+     - A table of the port times around B. The egress changes 530 cycles
+       after the boundary, and the document says that this design does not
+       put that change on the frame boundary.
+     - Bench respin_switchover (every egress beat through both switchovers
+       at the model's cycle, with slots that move across B)
+   * - S5
+     - low
+     - ``tb_page`` is registered at port cycle 4, so ``STATUS`` reads in port
+       cycles 0 to 3 of B seemed to return the old page, against "changes
+       at the start of B".
+     - No behaviour change. Each partition flips its own page at the end of
+       B − 1 from the notice, and ``tb_page`` only confirms it. The document
+       now says so and names port cycle 0 of B.
+     - Reads after B in the respin cases. The cycle cannot be aimed from
+       the ports; monitors on a copy of the RTL saw every partition flip at
+       port cycle 0.
+   * - S6
+     - low
+     - The cycle in which the flag sets could not be derived, and a flag fed
+       from the event register looked one cycle later than stated.
+     - The replay's slot timing now lists the slot tag read, the decision
+       and the event register. The flag is high from port cycle 2s + 17, as
+       stated before.
+     - Bench respin_flag (flag after one skipped cell). Monitors on a copy of
+       the RTL saw the event in port cycle 36 and the flag from 37 for
+       slot 10.
+   * - S7
+     - low
+     - The gate budget counted states (``ARMED``, ``NOTICE``, ``FLIPPED``,
+       ``DRAIN``) and an encoding that the document never defined, and its
+       spare groups disagreed with the specification (section Respin
+       provisions). The layout change of the flag uses 9 gates against the
+       budget's 8.
+     - A table of the top's states with their codes, the top change's gate
+       form net by net (11 gates), the spare sets as the specification gives
+       them, and the flag's budget set to the layout change's 9 gates.
+     - Layout change of the slice (9 gates). The top's layout change is
+       written to the same 11-gate form, and its results are not recorded
+       yet.
+   * - S8
+     - low
+     - The interface said each new-page pointer "must" be written before the
+       arm, the respin "should", and a shadow write made while waiting was
+       said to take effect at B, though slot map and pointers are used from
+       B − 1.
+     - One rule for both revisions. A shadow write answered done while
+       pending was checked before the lock and is in place before its first
+       use (slot map and pointers in B − 1, calendars in B, slot tags in
+       B + 1). The simple way stays writing the whole page before the arm.
+     - Bench respin_switchover (a new-page slot tag written while the arm
+       waits is used by the replays after B)
+   * - S9
+     - low to medium
+     - The interface still gave B = j + 2 and a reserved bit 15, and the
+       integration notes had page 1 active from j + 2. Both revisions ship.
+     - Notes for the respin in the interface (Switchover, slice node
+       ``STATUS``) and a section on the respin in the integration notes.
+     - Document change only
+   * - S10
+     - low
+     - ``PERIOD`` reads 255 after the arm's done response. Software cannot
+       tell an arm in period 254, whose lock has begun, from one in
+       period 255, whose B is a frame later.
+     - A rule rather than a notice bit in the top's ``STATUS``: read
+       ``PERIOD`` as the next request after the arm. 0 to 254 means B is
+       the next frame boundary, and after 255 ``PAGE`` tells once the next
+       frame has begun. The rule costs no gate and leaves the top's read
+       path and its layout change as they are.
+     - Bench respin_flag (reads 254, B next) and respin_switchover (reads
+       0, B next, and reads 255 with ``PAGE`` unchanged after the next
+       boundary and B a frame later)
+   * - S11
+     - low
+     - The respin cases missed a ``frame_ref`` pulse off the boundary or
+       missing while pending, a write in period B, a cell with a parity
+       error in an assigned slot and an empty unassigned slot.
+     - All added but the parity error, which cannot be made at the ports
+       because the block makes the parity itself and the testbench does not
+       reach inside the design. That rule is checked by reading the RTL.
+     - Bench respin_switchover (pulse off the boundary, none at B, writes
+       to either page in B) and respin_flag (empty unassigned slot)
+
+The readers also found consistent the table of B, arms in the last cycle of
+``PERIOD`` 254 and 255, an arm just after a boundary, a second arm while
+pending, the notice on ``tb_*``, the retry of active-half writes and of
+writes in B − 1 and B, the top's ``STATUS`` and ``PERIOD`` table, both resets
+and the first access after each, the flag's set and clear rules, and that
+each change fits under 30 gates.
+
+Working through S3 and S5 brought out one more fact of both revisions: the
+fabric's lock begins at port cycle 5 of B − 1, one cycle after the slices',
+where the specification (section Switchover) gives port cycle 4 for every
+partition. A calendar write executed in port cycle 4 is done and in place
+long before the first grant of B, so nothing that software counts on
+changes. The respin document gives both cycles.

@@ -143,3 +143,40 @@ Its static drop budget is 3% of the supply on each rail inside the block,
 measured from those bumps. The estimated macro power is 80.8 mW, and the
 cells' power will be measured from the sustained workload run. With no slot
 assigned the standard cells draw at most 15% of their full-load power.
+
+Respin revision
+---------------
+
+Both revisions ship, and for the chip around the block they are the same:
+ports, pin positions, timing views, clocks, resets and power do not change.
+Neither the ``ID`` words nor any other register tell them apart, so software
+takes the revision from the chip's own revision register. Two things differ,
+both specified in the Neepawa-TSF respin document.
+
+The switchover takes effect on a frame boundary. In step 5 above page 1 is
+active from the first frame boundary at or after period j + 2, so the wait
+can be up to 257 periods and ``STATUS`` bit 2 can stay high for up to 126 us.
+Software should:
+
+* send the arm only after a ``PERIOD`` read of 253 or less, and read
+  ``PERIOD`` again as its next request to node 0. A value of 0 to 254 means
+  that B is the next frame boundary. After a value of 255 it reads ``STATUS``
+  once the next frame has begun, and ``PAGE`` shows whether B has passed.
+* still write the whole new page before the arm. A shadow write made while
+  the switchover waits counts only when it is answered done, and after a
+  retry the switchover goes ahead without it.
+* keep the ``PAGE`` read before the arm. After a ring reset the arm was
+  executed if pending is 1 or ``PAGE`` has changed.
+
+On the line side the calendars change at the frame boundary, but the client
+buses see the change spread around it as before. New-page cells arrive during
+the last period of the old frame, and the egress carries the new slot tags
+from port cycle 18 of the period after the boundary, 530 cycles after the
+``frame_ref`` pulse. The framer must keep its frame through the wait. A pulse
+off the boundary is counted and does not move B.
+
+Each slice's ``STATUS`` bit 15 is a sticky flag, set when an assigned egress
+slot is replayed with no cell written. Software polls it in each slice node,
+finds the context in the ``EMPTY_SLOTS`` counters and clears the flag by
+writing ``STATUS`` with data 0x8000. A core reset clears it and a ring reset
+keeps it.

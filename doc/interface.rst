@@ -222,6 +222,22 @@ Each context's new-page pointer must be written before the arm. Under these
 conditions no cell is lost, duplicated or reordered. Breaking a condition
 hits only the contexts that it names.
 
+In both revisions a write to the shadow page that is answered done while the
+switchover is pending was checked before the lock began, so it counts as
+written before the arm. A slot map write answered retry in that time may
+still have written its word, and a read shows which value it holds. The
+Neepawa-TSF respin document (section Pending, retry and ring writes while it
+waits) gives the cycle in which each kind of write is checked.
+
+In the respin revision B is the first frame boundary at or after j + 2, the
+period in which ``PERIOD`` reads 0. An arm can therefore wait up to 257
+periods, and the switchover stays pending for up to 258 periods and 32
+cycles after the start of the arm's period. Everything else in this section
+holds for both revisions. The Neepawa-TSF respin document (section Switchover
+on a frame boundary) adds what the longer wait asks of software: reading
+``PERIOD`` after the arm to learn B, and reading ``PAGE`` as well as pending
+after a ring reset to learn whether the arm was executed.
+
 Control ring
 ------------
 
@@ -328,6 +344,12 @@ Address               Name            Contents
                                       4 UNDERRUNS, 5 EGRESS_CELLS,
                                       6 EMPTY_SLOTS, 7 STAGED ([0], read-only)
 ====================  ==============  ==========================================
+
+In the respin revision bit 15 of the slice's ``STATUS`` is ``REPLAY_MISSED``.
+It is set when an assigned egress slot is replayed with no cell written, and
+cleared by a ``STATUS`` write with data bit 15 set and by a core reset
+(Neepawa-TSF respin document, section Missed-replay flag). In the base it
+reads 0, as in every node.
 
 Fabric node (node 1):
 

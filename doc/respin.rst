@@ -44,10 +44,34 @@ frame
 
 An arm in period 255 is too late for the boundary at the end of that period,
 because the partitions need all of period B − 1 as notice. It waits for the
-end of the next frame instead. At the top the switchover state leaves
-``ARMED`` only in the last cycle of a period with ``PERIOD`` 254, and an arm
-executed in exactly that cycle goes straight to the notice state, as an arm
-in the last cycle of a period did in the base.
+end of the next frame instead.
+
+Top state machine
+~~~~~~~~~~~~~~~~~
+
+The top's timebase runs the switchover in a three-bit state register
+(``switch_state`` in ``tsf_timebase``), kept in this binary encoding by
+synthesis. The respin changes only the two transitions marked below, which
+wait for the last cycle of ``PERIOD`` 254 where the base took any period's
+last cycle.
+
+===========  ====  ==========================================  ==========================================
+State        Code  Meaning                                     Leaves
+===========  ====  ==========================================  ==========================================
+``IDLE``     000   Nothing pending                             On an executed arm, to ``ARMED``, or to
+                                                               ``NOTICE`` if the arm executes in the
+                                                               last cycle of ``PERIOD`` 254 (changed)
+``ARMED``    001   Armed, waiting for period B − 1             In the last cycle of ``PERIOD`` 254, to
+                                                               ``NOTICE`` (changed)
+``NOTICE``   010   Period B − 1, ``tb_switch`` sent            In the last cycle of the period, to
+                                                               ``FLIPPED``, and the active page flips
+``FLIPPED``  011   Period B                                    In the last cycle of the period, to
+                                                               ``DRAIN``
+``DRAIN``    100   Period B + 1 up to port cycle 31            At port cycle 32, to ``IDLE``
+===========  ====  ==========================================  ==========================================
+
+``STATUS.pending`` is high in every state but ``IDLE``. Codes 101 to 111 are
+never reached and go to ``IDLE``.
 
 Notice and what the partitions see
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -55,38 +79,130 @@ Notice and what the partitions see
 The partitions get the same notice as in the base. ``tb_switch`` is high
 through period B − 1, ``tb_page`` changes with ``tb_sync`` of period B, and
 both reach the partition pins at port cycle 3. A slice or the fabric cannot
-tell a respin switchover from a base one, so period B − 1, the page lock from
-port cycle 4 of B − 1 to port cycle 31 of B + 1, the page bit of each cell and
-the egress replay work exactly as in the Neepawa-TSF specification (section
-Switchover). The change is in the top's timebase alone, and no slice or
-fabric behaviour changes.
+tell a respin switchover from a base one, so period B − 1, the page lock, the
+page bit of each cell and the egress replay work exactly as in the
+Neepawa-TSF specification (section Switchover). The change is in the top's
+timebase alone, and no slice or fabric behaviour changes.
 
-For the line side, the new page takes effect on a frame boundary. With a
-framer that keeps its frame, that is the cycle in which its ``frame_ref``
+Each partition flips its own page at the end of the last cycle of B − 1, from
+the notice that it registered in port cycle 4 of B − 1. ``tb_page`` at the next
+``tb_sync`` only checks it. So the page bit of each slice's ``STATUS`` (bit 2),
+of the fabric's ``STATUS`` (bit 1) and the top's ``PAGE`` all show the new
+page to a read executed in port cycle 0 of B or later. At every node a read
+of ``STATUS`` is executed in the cycle after the core side takes the request
+from the node's queue.
+
+At the client ports
+~~~~~~~~~~~~~~~~~~~
+
+B is the boundary at which the fabric's calendars change: every grant of
+period B and later uses the new page. The client buses see the change spread
+around B, as in the base, because a cell is placed a period before it is
+granted and replayed a period after.
+
+==============================================  ==================================
+Event                                           Port time
+==============================================  ==================================
+Closing of slot 255 of B − 1, the last by the   Port cycle 506 of B − 1
+old page
+Closing of slot 0 of B, the first by the new    Port cycle 508 of B − 1
+page
+First cell of a context placed by the new page  From the closing of the context's
+                                                last old-page slot in B − 1
+First grant by the new page (slot 0 of B)       Port cycle 7 of B, fabric pins
+Last egress beat under the old page's tags      Port cycle 17 of B + 1
+(slot 255 of B − 1)
+First egress beat under the new page's tags     Port cycle 18 of B + 1
+(slot 0 of B)
+==============================================  ==================================
+
+For example, with B at the ``frame_ref`` pulse of cycle 0, a client whose
+slots move sends its first new-page cell before that pulse, and the egress
+bus carries the new tags from cycle 530 on. The egress change is therefore one
+period and 18 cycles after the frame boundary, not on it. This design does not
+put the egress change itself on a frame boundary. A framer that needs that
+must count the fixed offset of 530 cycles.
+
+With a framer that keeps its frame, B is the cycle in which its ``frame_ref``
 pulse arrives. A pulse off the boundary while the switchover waits sets
 ``FRAME_ERROR`` and counts in ``FRAME_ERRORS`` as before, and it does not move
-B. A missing pulse changes nothing either.
+B. A missing pulse, including the one due at B, changes nothing either.
+
+Knowing B
+~~~~~~~~~
+
+The top node executes requests in the order they arrive, so software follows
+each arm with a read of ``PERIOD`` as its next request to the top node. The
+arm was executed in the period that this read returns or in the one before.
+
+* If the read returns 0 to 254, B is the next frame boundary, the next time
+  ``PERIOD`` goes from 255 to 0. This holds for a read of 0 too, because an arm
+  in period 255 of the frame before switches at the end of the current frame.
+* If the read returns 255, the arm was executed in period 254, so B is the
+  next frame boundary and the lock has begun, or in period 255, so B is one
+  frame later. Software reads ``STATUS`` after ``PERIOD`` has read 0 in the
+  next frame. ``PAGE`` has changed if B was that boundary.
+
+Sending the arm only after a ``PERIOD`` read of 253 or less makes the second
+case rare. We chose this rule over a notice bit in the top's ``STATUS``
+word. The rule costs no gate and leaves the top's read path as it is, while
+the bit would only save software one read in a case that it can avoid.
 
 Pending, retry and ring writes while it waits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The switchover is pending from the arm until port cycle 32 of period B + 1,
-as in the base, so it can now be pending for up to 257 periods and 32 cycles
-(125.5 us). While it is pending:
+as in the base. For an arm executed in period j with ``PERIOD`` 255, pending
+ends at port cycle 32 of period j + 258, that is 258 periods and 32 cycles
+(132,128 cycles, 126.0 us) after the start of period j. For an arm executed
+in the last cycle of ``PERIOD`` 254, it lasts only 1,056 cycles (1.01 us).
+While it is pending:
 
 * a second arm gets the retry status and changes nothing,
 * a ring write to the active page of a slot map, slot tag, calendar or
   context pointer gets the retry status, as it always does,
-* a ring write to the shadow page is executed until port cycle 4 of B − 1,
-  because the partitions know nothing of the switchover before their notice,
-* from port cycle 4 of B − 1 to port cycle 31 of B + 1 every write to either
-  page gets the retry status.
+* a ring write to the shadow page is executed until the lock begins, because
+  the partitions know nothing of the switchover before their notice,
+* while the lock holds, every write to either page gets the retry status.
 
-Software should still write the new page and its pointers before the arm.
-A write that it makes to the shadow page while the switchover waits takes
-effect at B when it is answered done, and one answered retry did not happen.
-Writing only while ``PERIOD`` reads 253 or less keeps a period of margin to
-the lock.
+The lock ends after port cycle 31 of B + 1 in every partition. It begins at
+port cycle 4 of B − 1 in the slices and at port cycle 5 in the fabric, whose
+notice passes one more register. Where a write is checked against the lock
+depends on the memory, in both revisions:
+
+==================  =============================================================
+Write               Checked against the lock
+==================  =============================================================
+Context pointer     In the one cycle in which it is executed
+Slot tag half       Once, when the egress decodes the request. Its read and write
+                    of the macro follow within a few cycles, long before the new
+                    half is first read in B + 1.
+Calendar entry      Once, when the fabric decodes the request, and the write
+                    follows at once
+Slot map half       In every cycle until its write access to the macro is
+                    issued, which can be up to 512 cycles after its read
+==================  =============================================================
+
+A slot map write whose write access is issued by port cycle 2 of B − 1 is
+answered done. One that has not issued its write access by port cycle 3 is
+answered retry, and its read has had no effect. A write access issued in port
+cycle 3 itself reaches the macro at the end of port cycle 4, but the answer
+is decided in port cycle 4, under the lock, and is retry. So after a retry
+from a slot map write while the switchover is pending, the word holds either
+its old or its new value. Software that must know reads it back, since reads
+are never locked.
+
+Software must still have the new page and its pointers in place before the
+lock begins. Writing all of it, and waiting for every done response, before
+the arm is the simple way, as the Neepawa-TSF interface (section Switchover)
+asks. A shadow write made while the switchover waits counts only if it is
+answered done. Such a write was checked before the lock began, so it is in
+place before the partition first uses the new page. The slot map and pointers
+are used from the start of B − 1, the calendars from the first grant of B,
+and the slot tags from the first replay in B + 1. A retry while the
+switchover waits means that the switchover goes ahead without that write
+(apart from the slot map case above). Writing only while ``PERIOD`` reads 253
+or less keeps a period of margin to the lock.
 
 A read of the top's ``STATUS`` and ``PERIOD`` shows where the switchover
 stands:
@@ -100,9 +216,7 @@ B + 1
 From port cycle 32 of B + 1        ``PAGE`` new, pending 0
 =================================  ===========================================  ==================
 
-The page bit of each slice's ``STATUS`` (bit 2) and of the fabric's
-``STATUS`` (bit 1) changes at the start of B. The response to the arm itself
-comes back done at once, before the wait.
+The response to the arm itself comes back done at once, before the wait.
 
 Resets while it waits
 ~~~~~~~~~~~~~~~~~~~~~
@@ -117,8 +231,12 @@ period 256.
 
 A ring reset (``ring_rst_n``) alone leaves the timebase and the pending
 switchover alone, and B stays where it was. The response to the arm can be
-lost if it had not left the ring when the reset came, so software that meets
-a ring reset reads ``STATUS.pending`` to learn whether the arm was executed.
+lost if it had not left the ring when the reset came. Software therefore
+keeps the ``PAGE`` that it read before the arm, and after the ring reset reads
+``STATUS``. The arm was executed if pending is 1 or ``PAGE`` differs from the
+value before the arm. Pending alone is not enough, because a switchover armed
+late in ``PERIOD`` 254 can be over before the read after the reset is
+executed.
 
 Missed-replay flag
 ------------------
@@ -150,10 +268,28 @@ Setting
 Slot s that the fabric delivers in period k is replayed in period k + 1. The
 flag is set when the slot tag half of the page stored with the slot is
 assigned and the slot brought no cell, which is the row "No cell received,
-tag assigned" of the Neepawa-TSF interface (section Client egress bus). It is
-set at the end of port cycle 2s + 16 of period k + 1, so a ``STATUS`` read
-executed from port cycle 2s + 17 on returns it, one cycle before the slot's
-first beat would have left. These leave it alone:
+tag assigned" of the Neepawa-TSF interface (section Client egress bus). The
+replay of slot s runs through these port cycles of period k + 1, which add the
+slot tag and the event register to the slot timing of the Neepawa-TSF
+specification:
+
+===========  ===============================================================
+Port cycle   Replay of slot s in period k + 1
+===========  ===============================================================
+2s + 13      Slot tag word read. Written, error and page flags of slot s
+             read.
+2s + 14      Slot tag half chosen by the stored page
+2s + 15      Replay decision: half assigned, no cell written, no parity
+             error
+2s + 16      Empty-replay event register high. The flag register takes it
+             at the end of this cycle.
+2s + 17      Flag high. A ``STATUS`` read executed from here on returns it.
+2s + 18      First beat that the slot would have sent
+===========  ===============================================================
+
+For example, a skipped cell of slot 10 sets the flag at the end of port
+cycle 36 of the next period, and a read executed in port cycle 37 sees it.
+These leave the flag alone:
 
 * a cell written into an assigned slot, which leaves on ``egr_*``,
 * a cell in an unassigned slot (counted in ``UNASSIGNED``),
@@ -176,63 +312,85 @@ ring reset leaves it.
 A ring write clears it rather than a reset alone. Only a core reset
 could clear a reset-only flag, and that reset stops traffic and clears every
 calendar, slot map and slot tag, so the flag would be set once and useless
-in service. Writing 1 to clear costs four cells of decode and fits the
-budget. Clearing on read was not chosen, because two agents that poll the
+in service. Writing 1 to clear costs six cells of decode and fits the
+budget. Clearing on read was not chosen, because two programs that poll the
 same slice would take the flag from each other.
 
 Gate budget
 -----------
 
 Each change is built from spare gates and, for the flag, the kept
-``STATUS`` flop. A spare group holds two ``NAND2x1``, two ``NOR2x1``, two
-``INVx1``, one ``AO21x1``, one ``AO22x1`` (a mux with one of the inverters on
-its select), two ``SDFHx1`` scan flops on ``clk`` (and on ``ring_clk`` beside a
-ring node) and a ``TIELOx1``. No spare flop is needed.
+``STATUS`` flop. The spare groups are those of the Neepawa-TSF specification
+(section Respin provisions). A set holds two ``TIELOx1``, two ``SDFHx1`` scan
+flops on ``clk``, two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, one
+``AO21x1`` and one ``AO22x1`` (a mux with one of the inverters on its select),
+and each group holds one or more whole sets. Groups hold the flops only
+within 15 um of a register on ``clk``, so the groups in the top's channels and
+edge rows hold gates and ties alone. The group nearest each ring node also
+holds two ``SDFHx1`` on ``ring_clk``. Neither change needs a spare flop.
 
-The counts come from mapping each change's logic onto those five gate types
-by synthesis, with the register outputs taken inverted, as the ``QN`` pins of
-the kit's scan flops give them in the routed netlist. The layout change may
-add a spare inverter pair as a repeater on a long net, which the margin
-covers.
+Every register of the kit's scan library gives ``QN`` alone in the routed
+netlist, so each register input below is the complement of the register. The
+layout change may add a spare inverter pair as a repeater on a long net,
+which the margin to 30 covers.
 
-Switchover on a frame boundary (top timebase):
+Switchover on a frame boundary (top timebase), built on the state encoding
+above:
 
-======================================================  =========================  =====
-Function                                                Cells                      Count
-======================================================  =========================  =====
-``PERIOD`` equal to 254 (bits 7 to 1 high, bit 0 low)   4 NOR2, 2 NAND2, 1 INV     7
-State past ``ARMED`` (``NOTICE``, ``FLIPPED`` or        1 NAND2                    1
-``DRAIN``)
-Boundary into the state machine: boundary and           1 AO21, 1 NAND2, 1 INV     3
-(``PERIOD`` 254 or past ``ARMED``)
-Total                                                                              11
-======================================================  =========================  =====
+==========================  =====  ==========================================  ==============================
+Net                         Gate   Inputs                                      Value
+==========================  =====  ==========================================  ==============================
+``respin_period_76``        NOR2   ``QN`` of ``period[7]``, ``period[6]``      period[7] & period[6]
+``respin_period_54``        NOR2   ``QN`` of ``period[5]``, ``period[4]``      period[5] & period[4]
+``respin_period_32``        NOR2   ``QN`` of ``period[3]``, ``period[2]``      period[3] & period[2]
+``respin_period_0``         INV    ``QN`` of ``period[0]``                     period[0]
+``respin_period_10``        NOR2   ``QN`` of ``period[1]``,                    period[1] & !period[0]
+                                   ``respin_period_0``
+``respin_period_high_n``    NAND2  ``respin_period_76``, ``respin_period_54``  complement of their AND
+``respin_period_low_n``     NAND2  ``respin_period_32``, ``respin_period_10``  complement of their AND
+``respin_period_254``       NOR2   the two nets above                          ``PERIOD`` equal to 254
+``respin_past_armed``       NAND2  ``QN`` of ``switch_state[1]``,              ``NOTICE``, ``FLIPPED`` or
+                                   ``switch_state[2]``                         ``DRAIN``
+``respin_notice_open``      AO22   A1 and A2 ``respin_period_254``, B1 and     period_254 | past_armed
+                                   B2 ``respin_past_armed``
+``respin_notice_boundary``  AO22   A1 ``boundary``, A2                         boundary & (period_254 |
+                                   ``respin_notice_open``, B tied              past_armed)
+==========================  =====  ==========================================  ==============================
 
-The qualified boundary replaces the plain one at the state machine's
-next-state logic only. ``NOTICE`` and ``FLIPPED`` still see every period
-boundary, and the period counter, ``tb_*`` and the frame check keep theirs.
+That is eleven gates (5 NOR2, 3 NAND2, 1 INV, 2 AO22). One AO22 could
+take ``boundary`` on an A and a B pin and save a gate, but the second AO22,
+used as an AND gate with its B pins left on the tie net, gives the boundary
+net a single new load. ``respin_notice_boundary`` replaces ``boundary`` at the
+state machine's next-state logic only. In ``IDLE`` and ``ARMED`` it is the
+boundary at the end of ``PERIOD`` 254, and in ``NOTICE`` and ``FLIPPED`` it is
+every boundary, as before. The period counter, ``tb_*`` and the frame check
+keep the plain boundary, and the page register, which toggles in ``NOTICE``
+alone, sees no difference.
 
 Missed-replay flag (slice):
 
 ======================================================  =========================  =====
 Function                                                Cells                      Count
 ======================================================  =========================  =====
-``STATUS`` write with data bit 15 (local target,        3 NOR2, 1 NAND2            4
-write, address bit 0, data bit 15)
-Hold unless cleared, set by the empty-replay event,     2 AO21, 2 INV              4
+``STATUS`` write with data bit 15 (local target,        3 NOR2, 2 NAND2, 1 INV     6
+``target_q`` equal to ``TARGET_LOCAL``, write,
+address bit 0, data bit 15)
+Hold unless cleared, set by the empty-replay event,     2 AO21, 1 NAND2            3
 low in the core reset
 Flag register                                           kept ``STATUS`` flop, its  0
                                                         D input moved off the tie
                                                         cell
 ``STATUS`` bit 15 read path                             existing                   0
-Total                                                                              8
+Total                                                                              9
 ======================================================  =========================  =====
 
-The empty-replay event already exists as a register in the egress, where it
-feeds the context counters. The flag flop keeps its place on the ungated
-``clk`` and in its scan chain. Because it has no reset pin, the core reset
-reaches it through its D logic. The tie cell that fed it stays in place with
-its output unused.
+The gate-level form, net by net, stands in ``eco/README.rst`` (section Layout
+change), and the layout change builds exactly that. The decode reads both bits
+of ``target_q``, so it gives the RTL's ``status_clear``. The empty-replay
+event already exists as a register in the egress, where it feeds the context
+counters. The flag flop keeps its place on the ungated ``clk`` and in its scan
+chain. Because it has no reset pin, the core reset reaches it through its D
+logic. The tie cell that fed it stays in place with its output unused.
 
 What does not change
 --------------------
@@ -244,8 +402,10 @@ What does not change
 * Every register and counter other than the top's switchover timing and the
   slice's ``STATUS`` bit 15, including ``EMPTY_SLOTS``, which still counts
   every missed replay.
-* The ring, its flits, retry rules and latencies, the resets, the clearing
-  walk, the clocks and the scan chains.
+* The ring, its flits, retry rules and latencies, the page lock and where each
+  write is checked against it, the resets, the clearing walk, the clocks and
+  the scan chains.
+* The ``ID`` words. No register tells the two revisions apart.
 * The layers through M1: no cell is added, moved or removed, and the change
   is made in the routing above M1.
 
@@ -261,23 +421,32 @@ says how).
 ==========================  ==============================================================
 Case                        What it checks
 ==========================  ==============================================================
-``respin_switchover``       An arm in ``PERIOD`` 0 switching at 256, a second arm while
-                            it waits (retry), writes to the active halves (retry) and to
-                            the shadow halves (done before the notice period, retry in
-                            it), an arm in the last period of a frame switching at 768
-                            and not 513, make-before-break traffic through it, top
-                            ``STATUS`` and ``PERIOD`` at each step, ``frame_ref`` on every
-                            frame boundary with ``FRAME_ERRORS`` at 0
+``respin_switchover``       An arm in ``PERIOD`` 0 switching at 256, with ``PERIOD`` read
+                            as the next request (0). A second arm while it waits (retry),
+                            writes to the active halves (retry), shadow slot tag and slot
+                            map writes (done before the notice period, retry in it, read
+                            back after B with the retried slot map word unchanged), writes
+                            to either page in period B (retry) and to the old page after
+                            the lock (done). An arm in the last period of a frame, whose
+                            ``PERIOD`` read returns 255, switching at 768 and not 513,
+                            with a slot tag of the new page written while it waits and used
+                            by the replays after B, make-before-break traffic through it, a
+                            ``frame_ref`` pulse off the boundary while pending
+                            (``FRAME_ERROR``, ``FRAME_ERRORS`` 1, B unchanged) and no pulse
+                            at B. Top ``STATUS`` and ``PERIOD`` at each step.
 ``respin_reset``            A ring reset while pending (B unchanged), a core reset while
                             pending in mid-traffic (switchover dropped, page 0, nothing
                             pending), an arm before the restart (retry) and a new arm
                             switching on the first frame boundary of the new count
-``respin_flag``             An arm in ``PERIOD`` 254 switching two periods later, no flag
-                            while every assigned slot is written or a cell goes to an
-                            unassigned slot, the flag set by one skipped cell, sticky,
-                            kept by a write without bit 15, cleared by a write with it,
-                            set again by the next miss, kept by a ring reset and cleared
-                            by a core reset
+``respin_flag``             An arm in ``PERIOD`` 254 switching two periods later, with
+                            ``PERIOD`` read as the next request (254), a ring reset just
+                            after it and the top's ``STATUS`` after the short pending time
+                            (pending 0, ``PAGE`` changed). No flag while every assigned
+                            slot is written, a cell goes to an unassigned slot or an
+                            unassigned slot goes out empty. The flag set by one skipped
+                            cell, sticky, kept by a write without bit 15, cleared by a
+                            write with it, set again by the next miss, kept by a ring
+                            reset and cleared by a core reset.
 ==========================  ==============================================================
 
 The testbench fails these cases on RTL that lacks the changes: the base RTL
@@ -285,8 +454,15 @@ fails all three, the RTL with the switchover change alone fails
 ``respin_flag``, and the RTL with the flag alone fails ``respin_switchover``
 and ``respin_reset``.
 
-A ring write to ``STATUS`` in the same cycle as a missed replay cannot be
-aimed from the ports, because the cycle in which a ring request runs is not
-fixed there, so the rule that the set wins is checked only by reading the
-RTL. An arm executed in exactly the last cycle of ``PERIOD`` 254 cannot be
-aimed either. The respin cases run in Verilator only.
+Some rules cannot be aimed from the ports and are checked only by reading
+the RTL. The cycle in which a ring request runs is not fixed at the ports,
+so these were not tested: a ``STATUS`` write in the same cycle as a missed
+replay (the set wins), an arm in exactly the last cycle of ``PERIOD`` 254, a
+slot map write access in port cycle 3 of B − 1, the page bits in port
+cycles 0 to 3 of B, and the flag's cycle 2s + 17. A cell with a parity error
+cannot be made at the ports at all, because the block makes the parity
+itself and the testbench does not reach inside the design. The lock cycles,
+the page cycles and the flag's cycle were seen once in a simulation with
+monitors added to a copy of the RTL (slices locked from port cycle 4, the
+fabric from 5, every page flipped at port cycle 0, the flag high from
+2s + 17). The respin cases run in Verilator only.

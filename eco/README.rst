@@ -21,7 +21,9 @@ Patch                                Files                                      
                                      ``tsf_slice_registers.sv``, ``files.f``    ``STATUS`` write with bit 15 clears it
 ``tb/vectors_folder``                ``tb/tsf_tb.sv``                           ``+vectors=DIR`` names the vector folder
 ``model/frame_boundary_model``       ``model/tsf_model.py``,                    B on a frame boundary and the flag in the
-                                     ``model/respin_vectors.py`` (new)          model, and the respin's vector generator
+                                     ``model/respin_vectors.py`` (new)          model, and the respin's vector generator,
+                                                                                which reads a run's cases from the
+                                                                                folder of the case it is given
 ===================================  =========================================  ============================================
 
 The flag's register keeps the instance and register name of the base's kept
@@ -56,7 +58,9 @@ Cases
 -----
 
 The respin's cases are ``tests/cases/respin/respin_*.toml``, in a folder that
-the base's generator does not read. They give their times
+the base's generator does not read. ``model/respin_vectors.py`` looks for the
+other cases of a run in the folder of the case that it is given, which for a
+respin case is that folder. The cases give their times
 as the respin runs them, with ``frame_timed = true`` in a ``[respin]`` table,
 and keep their claims under keys that the base's generator does not read:
 ``delivered`` in that table, and ``respin_expect`` on an ``[[arm]]`` or
@@ -86,14 +90,14 @@ simulation on one thread:
 =====================  =========  =====  ====================  =========  =====
 Run                    Cycles     Time   Run                   Cycles     Time
 =====================  =========  =====  ====================  =========  =====
-``respin_flag``        148,598    5.5    ``errors``            399,355    12.8
-``respin_reset``       271,061    10.6   ``ring``              266,909    5.4
-``respin_switchover``  397,988    14.3   ``reset_core``        136,812    6.4
-``traffic``            267,905    10.1   ``reset_ring``        265,640    10.4
-``switchover``         403,968    16.3   ``idle``              5,667      0.1
-``switch_faults``      396,953    14.2   ``workload``          286,108    10.2
-``jitter``             266,898    9.7    ``hold_off``          266,792    8.3
-``placement``          268,408    10.4
+``respin_flag``        148,598    5.9    ``errors``            399,355    13.1
+``respin_reset``       271,061    10.5   ``ring``              266,909    5.4
+``respin_switchover``  397,988    11.7   ``reset_core``        136,812    4.6
+``traffic``            267,905    10.3   ``reset_ring``        265,640    9.5
+``switchover``         403,968    16.5   ``idle``              5,667      0.1
+``switch_faults``      396,953    16.1   ``workload``          286,108    10.0
+``jitter``             266,898    10.4   ``hold_off``          266,792    8.4
+``placement``          268,408    11.0
 =====================  =========  =====  ====================  =========  =====
 
 All fifteen runs pass. ``respin-bench-bad`` sees every listed run fail,
@@ -116,8 +120,11 @@ Open items
 ----------
 
 * Sign-off keeps all runs of a bench under 40 s together. Every switchover
-  of the respin waits up to a frame, so the respin's three cases already take
-  about 30 s, and its sign-off bench can hold only those.
+  of the respin waits up to a frame, so the respin's three cases take 28 s
+  in the run above, and an earlier run on a busier machine took 40 s. Its
+  sign-off bench can hold only those three, and the cases must not grow.
+* Some rules cannot be aimed from the ports or made there at all, and are
+  checked only by reading the RTL (respin document, section Verification).
 * The patched testbench was not run in the four-state simulator.
 * The layout change at the top, the equivalence of both changed netlists
   with the patched RTL and the respin's sign-off runs are still to come

@@ -90,13 +90,14 @@
                  self._changed(("reg", NODE_TOP, REG_STATUS), time, cause)
 --- /dev/null
 +++ b/model/respin_vectors.py
-@@ -0,0 +1,172 @@
+@@ -0,0 +1,180 @@
 +#!/usr/bin/env python3
 +"""Writes the respin's vectors: the base's generator, with the switchover on a frame boundary."""
 +
 +import copy
 +import re
 +import sys
++from pathlib import Path
 +
 +import gen_vectors as gv
 +import tsf_model as m
@@ -262,4 +263,11 @@
 +gv.run_of = lambda path: path.stem
 +
 +if __name__ == "__main__":
++    # The respin's cases stand in a folder of their own, which the base's main reads the run's
++    # cases from in place of tests/cases
++    named = [Path(arg) for arg in sys.argv[1:] if arg.endswith(".toml")]
++    if len({path.resolve().parent for path in named}) > 1:
++        sys.exit("respin_vectors.py: give cases of one folder at a time")
++    if named:
++        gv.CASES = named[0].resolve().parent
 +    sys.exit(gv.main())
