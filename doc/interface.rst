@@ -203,7 +203,8 @@ dropped and counted as an overrun of its context.
 The switchover is *pending* from the arm until port cycle 32 of period
 B + 1, by which time the last cell of period B − 1 has left the egress.
 While it is pending a new arm gets the retry status. From port cycle 4 of
-period B − 1 to port cycle 31 of period B + 1 every ring write to a slot
+period B − 1 (port cycle 5 at the fabric's node) to port cycle 31 of period
+B + 1 every ring write to a slot
 map, slot tag, calendar or context pointer gets the retry status, whichever
 page it names. Outside that window, writes to the active page get retry and
 writes to the shadow page are executed; a write to the shadow page between

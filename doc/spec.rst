@@ -288,7 +288,8 @@ Signal          Meaning
 
 The switchover is pending from the arm until port cycle 32 of B + 1, and
 the top node refuses a new arm until then. Each partition locks both pages
-against ring writes from port cycle 4 of B − 1, when it first sees
+against ring writes from port cycle 4 of B − 1 (port cycle 5 in the fabric,
+whose notice passes one more register), when it first sees
 ``tb_switch``, to port cycle 31 of B + 1, counting the two periods itself.
 Outside that window it refuses writes to the active page only. A write to
 the shadow page between the arm and B − 1 is executed, because that page is
@@ -482,12 +483,54 @@ also hold flops on ``ring_clk`` leaves. Signal and clock nets route on M2
 and above at every level, so a metal-only change never has to cut an M1
 wire.
 
-We measure the reach as the Manhattan distance from any row site to the
-nearest group. Groups on a 20 um grid over the standard-cell area meet it,
-and in a 12 um channel one group every 28 um along the middle line does
-(14 + 6 = 20 um). A slice then needs about 36 groups (6 in the boundary
-register strip, 3 in each pair channel and 18 above the macro row), so each
-holds about 2.8 um2 of its 100 um2.
+We measure the reach as the Manhattan distance from every row site to the
+nearest cell of a group, and the share as the groups' cell area over the
+level's standard-cell area (taps, buffers and spares included, fill and
+macros excluded), with ``scripts/targets/spares.py`` at every level.
+
+Where the groups stand. ``flow/spares.tcl`` runs in the placement stage,
+after global placement and before the scan chains are stitched, and finds
+everything it needs by query: the rows (cut around the macros by the
+floorplan), the clock, ring clock and scan-enable nets at their ports, the
+registers on ``clk`` and the ring node's cells. It sets a group on every point
+of a staggered 18 um grid that has a row within half a pitch, moved onto
+its nearest row, and then walks the rows about 1 um apart and adds a group
+wherever a point is still more than 17 um from every group, which happens
+beside macros and at the ends of channels. A grid reaches every point within
+one pitch (half a pitch across and half along), so 18 um with the groups'
+own extent keeps the reach under the 20 um limit with room for the detailed
+placer's moves. At the top the rows are the top's own (its region at the
+band's left end, the band beyond the fabric's right end, the channels and
+the edge rows of the client ports), so groups stand in all of them.
+
+What a group holds. A set is two tie cells, two scan flops (``SDFHx1``), two
+NAND2, two NOR2, two inverters, one AO21 and one AO22, which with an
+inverter on its select is the mux. These types build both respin changes
+(Neepawa-TSF respin, section Gate budget). Each group holds one
+or more whole sets, added round the groups until the spare area reaches the
+level's setting (2.6% of the cell area at global placement in the slice,
+2.8% in the fabric, 2.4% at the top; the clock tree and repair add 12 to 20%
+to the cell area after it, so the routed share stays over 2%). Every spare
+input is tied low through a tie cell of its group. Spare flops sit on the
+level's ``clk`` net with their D tied low and their scan enable on
+``scan_en``, and the scan stitching puts them into the chains of ``clk``, so
+the scan tests cover them. They are left free for the tree builder and the
+repair; gates and ties are held by dont_touch.
+
+Spare flops go only into groups within 15 um of a register on ``clk``, where
+the clock tree already has leaves. At the top the channels and edge rows hold
+no register, and a flop there pulled a branch of the top's tree across the
+die: in the first layout with spares everywhere, one spare flop at the top
+was clocked 717 ps after the root, and the client inputs' budgets, which
+count from the top's registers, failed setup by 74 ps at global route. So
+the groups in the top's channels and edge rows hold gates and ties alone,
+and the top's spare flops stand in its own region beside the timebase. The
+group nearest each level's ring node also holds two scan flops on
+``ring_clk``, which join the ``ring_clk`` chain.
+
+The outlines carry the spares: the floorplan script adds 2.2% to each
+level's final cell area before it sizes the outline (section Outlines as
+built).
 
 The first change, a switchover that waits for a period boundary that is
 also a frame boundary, changes only how the timebase picks B, because every
