@@ -65,28 +65,69 @@ sign-off's own figure.
 Idle power
 ----------
 
-The testbench runs with the netlists of all three levels in place of the RTL
-(the synthesized ones unless ``POWER_NETLIST_<level>`` names another), wrapped by ``scripts/targets/power_window.sv``. Each of the idle
-and workload runs goes twice. The first run gives the bench's verdict and its
-window (``FIGURE window_from_ns`` and ``window_to_ns``), and the second dumps a
-VCD of exactly that window and stops at its end. The simulator's command lines
-are in ``tools/power.mk``. Cell models come from the kit's typical Liberty, and
-the clock gates have their own model in ``scripts/targets/power_cells.sv``.
+The target compares the standard-cell power of the idle run with that of the
+sustained workload run, both from the testbench, on the final netlists with
+the wires of their own layouts. The testbench runs with the netlists of all
+three levels in place of the RTL, wrapped by
+``scripts/targets/power_window.sv``. With ``TARGETS_STAGE=routed``, as
+``make signoff`` runs it, these are the final netlists
+``build/<level>/final/<level>.v``. Otherwise they are the synthesized ones,
+and ``POWER_NETLIST_<level>`` can name any other. Each of the idle and
+workload runs goes twice. The first run gives the bench's verdict and its
+window (``FIGURE window_from_ns`` and ``window_to_ns``), and the second dumps
+a VCD of exactly that window and stops at its end. The windows are whole
+calendar periods: five (2,560 cycles) with no slot assigned in the idle run,
+and four (2,048 cycles) at full load on all four ports in the workload run.
+The simulator's command lines are in ``tools/power.mk``.
+Cell models come from the kit's typical Liberty, and the clock gates have
+their own model in ``scripts/targets/power_cells.sv``.
 
-OpenROAD then reads the typical-corner Liberty of every threshold flavour, the
-level's netlist and its functional constraints, takes the pin activities from
-each VCD (``read_vcd -scope``) and runs ``report_power``. Standard-cell power is
-the total less the SRAMs. The ratio is idle over full load for every instance of
-the level, and the worst one is judged. At the top the check takes the whole
-block (the top's netlist linked with those of the partitions), because the
-target is on the block's power and the top's own logic runs the same with or
-without traffic. The check also needs activity from the dump on at least 95% of
-the pins, and dumps that were made with the netlists as they are now.
+The timer then computes the power of each window at the typical corner (the
+kit's ``TT`` Liberty, 0.7 V and 25 C), which is the corner of sign-off's own
+power check. It reads:
 
-Note that a synthesized netlist has no clock tree, no repair buffers and no
-wires, so the ratio on it is an early figure. The routed netlists have the
-tree and the buffers, and ``make signoff`` takes them. No run reads their
-parasitics yet.
+=====================  ========================================================
+Input                  Files
+=====================  ========================================================
+Liberty                ``TT`` views of the RVT, LVT and SLVT cells, and the
+                       memories' views
+Netlist                the level's netlist, linked at the top with those of
+                       the partitions
+Constraints            ``constraints/<level>.func.sdc``
+Parasitics             ``build/<level>/final/<level>.spef``, and at the top
+                       the slice's file under ``u_slice0`` to ``u_slice3``
+                       and the fabric's under ``u_fabric`` (``read_spef
+                       -path``)
+Activity               each window's VCD (``read_vcd -scope``)
+=====================  ========================================================
+
+The final stage extracts each layout once with the kit's extraction rules.
+Those rules hold a single process model, so the same file serves the slow,
+typical and fast corners, and sign-off likewise reads one extraction at all
+three. The flat timing check reads the same files. Sign-off extracts the
+layout again from its DEF, with the vias' resistance set, and its files carry
+somewhat less wire capacitance than the final stage's, so they give a little
+less switching power at both loads. ``POWER_SPEF_<level>`` names another file,
+such as sign-off's ``build/signoff/<level>/parasitics/TT.spef``. When
+parasitics are read the clocks are propagated, because a routed netlist
+carries its clock tree. A synthesized netlist is timed with pin loads and
+ideal clocks, and its ratio is only an early figure.
+
+Standard-cell power is the total less the SRAMs. The ratio is idle over full
+load for every instance of the level, and the worst one is judged. At the top
+the check takes the whole block (the top's netlist linked with those of the
+partitions), because the target is on the block's power and the top's own
+logic runs the same with or without traffic.
+
+The check stops with exit 2 when a parasitics file is missing, holds another
+design than the instance that it is read for, or gives any warning or error
+as it is read, and when any driver with a load is left without parasitics.
+Drivers with no load are counted and allowed, since synthesis leaves some
+outputs open (the adders' ``CON`` and unused memory read bits). It also needs
+activity from the dump on at least 95% of the pins, and dumps made with the
+netlists as they are now. The report names the netlists, the corner, each
+parasitics file with its net count and the drivers left without parasitics,
+and the verdict line repeats the corner and the files.
 
 Running
 -------
@@ -108,14 +149,18 @@ Target                          Check
 ==============================  ====================================================
 
 ``TARGETS_STAGE=routed`` reads ``build/<level>/final/<level>.def`` in place of
-the placed DEF, and ``POWER_NETLIST_<level>`` takes another netlist for the
-power runs. The gate-level build of the testbench takes about 36 minutes on two
-threads, and the runs and the six power sessions about 40 more.
+the placed DEF, and the final netlists and their parasitics for idle power.
+``POWER_NETLIST_<level>`` and ``POWER_SPEF_<level>`` take other files for the
+power runs. The gate-level build of the testbench takes about 40 minutes, most
+of it on one thread, the four runs about 17 more and the six power sessions
+about 13.
 
 The bad inputs are in ``tests/cases/targets_bad/`` and described there. A
 check passes ``targets-bad`` only when it exits with 1 on its input. The IR
 budget also has a good input in ``tests/cases/targets_good/``, on which it must
-pass, so that the path to its pass is tested as well.
+pass, so that the path to its pass is tested as well. Idle power runs its bad
+input a second time with a parasitics file that does not exist, and there it
+must stop with exit 2.
 
 Measured figures
 ----------------
@@ -201,9 +246,9 @@ traffic, which is why the top's target takes the whole block.
 What was not measured
 ~~~~~~~~~~~~~~~~~~~~~
 
-* The idle ratio with extracted wires. The power sessions read the routed
-  netlists, with their clock trees and repair buffers, but no parasitics, so
-  the switching power counts pin loads only.
+* The idle figures above with extracted wires. They were taken on the routed
+  netlists with pin loads only and ideal clocks, before the power sessions
+  read the final layouts' parasitics.
 * Power at any corner other than typical, at which leakage is far lower than
   at the slow corner.
 * Sign-off's own IR drop at the top, which stops on the memories' powers. The

@@ -2,6 +2,7 @@
 """Standard-cell power with no slot assigned, as a share of full load."""
 
 import argparse
+import gzip
 import hashlib
 import os
 import re
@@ -50,6 +51,61 @@ def check_sources(folder, netlists):
             raise CannotRun(f"the dumps in {folder} were not made with {netlist} as it is now")
 
 
+def spef_nets(path):
+    """Design name and net count of a SPEF file."""
+    design, nets = None, 0
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            if line.startswith("*D_NET "):
+                nets += 1
+            elif design is None and line.startswith("*DESIGN "):
+                design = line.split(None, 1)[1].strip().strip('"')
+    if design is None or nets == 0:
+        raise CannotRun(f"{path} is no SPEF file with nets")
+    return design, nets
+
+
+def corner(libraries):
+    """Process tag, voltage and temperature that the cell libraries share."""
+    found = set()
+    for path in libraries:
+        tag = re.search(r"_(TT|SS|FF)_", Path(path).name)
+        if not tag:
+            continue
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            head = stream.read(20000)
+        volts = re.search(r"nom_voltage\s*:\s*([\d.]+)", head)
+        degrees = re.search(r"nom_temperature\s*:\s*([-\d.]+)", head)
+        if not volts or not degrees:
+            raise CannotRun(f"{path} gives no nominal voltage or temperature")
+        found.add((tag.group(1), float(volts.group(1)), float(degrees.group(1))))
+    if len(found) != 1:
+        raise CannotRun(f"the cell libraries are not of one corner: {sorted(found)}")
+    return found.pop()
+
+
+def check_parasitics(text, spefs, log):
+    """Every file read without a warning, and no loaded net left to its pin loads."""
+    part = re.search(r"^POWER PARASITICS BEGIN$(.*?)^POWER PARASITICS END$", text, re.M | re.S)
+    if not part:
+        raise CannotRun(f"no parasitics section in {log}")
+    messages = re.findall(r"^.*\b(?:WARNING|ERROR|Warning|Error)\b.*$", part.group(1), re.M)
+    if messages:
+        raise CannotRun(f"the timer did not read the parasitics cleanly: {messages[0].strip()}; see {log}")
+    read = re.findall(r"^POWER PARASITICS FILE (\S+) (\S+) (\S+)$", part.group(1), re.M)
+    if [(instance, spef) for instance, _, spef in read] != spefs:
+        raise CannotRun(f"not every parasitics file was read; see {log}")
+    counts = re.search(r"^POWER PARASITICS UNANNOTATED (\d+) OPEN (\d+) LOADED (\d+)$", text, re.M)
+    if not counts:
+        raise CannotRun(f"no count of unannotated drivers in {log}")
+    if int(counts.group(3)):
+        missing = re.findall(r"^POWER PARASITICS MISSING (\S+)$", text, re.M)
+        raise CannotRun(f"{counts.group(3)} drivers with loads have no parasitics, such as "
+                        f"{missing[0] if missing else '?'}; see {log}")
+    return int(counts.group(1))
+
+
 def table(text, title):
     """{instance: [internal, switching, leakage, total]} of one -instances table."""
     part = re.search(rf"^POWER {title} TABLE$(.*?)(?=^POWER )", text, re.M | re.S)
@@ -86,17 +142,25 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--scope", nargs="+", required=True, help="instances of the level in the dump")
     parser.add_argument("--lefs", nargs="+", required=True)
-    parser.add_argument("--libs", nargs="+", required=True, help="typical-corner Liberty")
+    parser.add_argument("--libs", nargs="+", required=True, help="Liberty of one corner, cells and memories")
+    parasitics = parser.add_mutually_exclusive_group(required=True)
+    parasitics.add_argument("--spef", nargs="+", metavar="[INSTANCE=]FILE",
+                            help="extracted parasitics of the level, then of each partition instance")
+    parasitics.add_argument("--no-parasitics", action="store_true",
+                            help="pin loads only, for a netlist with no layout")
     parser.add_argument("--timer", required=True, help="command that runs the power script")
     parser.add_argument("--output", type=Path, help="folder for the power sessions' logs; default: --folder")
     parser.add_argument("--script", default=str(Path(__file__).with_name("idle_power.tcl")))
     args = parser.parse_args()
 
     windows = {name: window(args.folder, name) for name in WINDOWS}
-    for path in args.netlist + [args.sdc] + args.lefs + args.libs:
+    spefs = [tuple(item.split("=", 1)) if "=" in item else ("-", item) for item in args.spef or []]
+    for path in args.netlist + [args.sdc] + args.lefs + args.libs + [spef for _, spef in spefs]:
         if not Path(path).is_file():
             raise CannotRun(f"{path} is missing")
     check_sources(args.folder, args.netlist)
+    process, volts, degrees = corner(args.libs)
+    nets = {spef: spef_nets(spef) for spef in dict.fromkeys(spef for _, spef in spefs)}
 
     # One session for each instance, with both windows
     results = {}
@@ -106,14 +170,19 @@ def main():
         log.parent.mkdir(parents=True, exist_ok=True)
         environment = dict(os.environ, POWER_LEFS=" ".join(args.lefs), POWER_LIBS=" ".join(args.libs),
                            POWER_NETLISTS=" ".join(args.netlist), POWER_LEVEL=args.level, POWER_SDC=args.sdc,
-                           POWER_SCOPE=scope,
+                           POWER_SCOPE=scope, POWER_OUT=str(log.with_suffix("")),
+                           POWER_SPEFS=" ".join(f"{instance} {spef}" for instance, spef in spefs),
                            POWER_WINDOWS=" ".join(f"{name} {windows[name][2]}" for name in WINDOWS))
         with open(log, "w") as stream:
             status = subprocess.run(shlex.split(args.timer) + [args.script], env=environment,
                                     stdout=stream, stderr=subprocess.STDOUT).returncode
         text = log.read_text()
-        if status != 0 or re.search(r"^\[ERROR|^Error", text, re.M):
-            raise CannotRun(f"the power session of {scope} failed; see {log}")
+        if spefs and (status == 0 or "POWER PARASITICS END" in text):
+            unannotated = check_parasitics(text, spefs, log)
+        error = re.search(r"^(\[ERROR.*|Error.*)$", text, re.M)
+        if status != 0 or error:
+            raise CannotRun(f"the power session of {scope} failed ({error.group(1) if error else f'exit {status}'}); "
+                            f"see {log}")
         results[instance] = {}
         for name in WINDOWS:
             part = re.search(rf"^POWER WINDOW {name}$(.*?^POWER END {name})$", text, re.M | re.S)
@@ -125,7 +194,15 @@ def main():
                                 f"activity from the {name} dump; see {log}")
 
     # Table
-    print(f"{args.level}: {' '.join(args.netlist)}, typical corner")
+    print(f"{args.level}: {' '.join(args.netlist)}")
+    print(f"  corner {process}, {volts:.2f} V, {degrees:g} C (cell Liberty)")
+    if spefs:
+        for instance, spef in spefs:
+            design, count = nets[spef]
+            print(f"  parasitics {spef} ({design}, {count} nets){'' if instance == '-' else f' at {instance}'}")
+        print(f"  drivers without parasitics: {unannotated}, none with a load")
+    else:
+        print("  no parasitics: pin loads only")
     for name in WINDOWS:
         start, end, vcd = windows[name]
         print(f"  {name} window {start:.1f} to {end:.1f} ns ({vcd})")
@@ -142,7 +219,9 @@ def main():
               f"{1e3 * idle['clock']:>10.4f} {1e3 * idle['leakage']:>10.4f} "
               f"{min(idle['annotated'], full['annotated']):>8.1f}% {idle['memories']:>8}")
     met = worst <= LIMIT_PCT
-    print(f"IDLE POWER {'PASS' if met else 'FAIL'} {args.level}: {worst:.2f}% of full load, at most {LIMIT_PCT:g}%")
+    wires = ", ".join(Path(spef).name for spef in nets) if spefs else "none"
+    print(f"IDLE POWER {'PASS' if met else 'FAIL'} {args.level}: {worst:.2f}% of full load, at most {LIMIT_PCT:g}% "
+          f"(corner {process} {volts:.2f} V {degrees:g} C, parasitics {wires})")
     return met
 
 

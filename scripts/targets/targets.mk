@@ -64,10 +64,19 @@ targets: target-ir-budget
 # The testbench runs on the netlists of all three levels at once. Each run goes twice: once whole
 # for its verdict and window, then again with the dump of that window.
 POWER_BUILD := $(TARGETS_BUILD)/power
-POWER_NETLIST_tsf_slice ?= build/tsf_slice/synth/tsf_slice.v
-POWER_NETLIST_tsf_fabric ?= build/tsf_fabric/synth/tsf_fabric.v
-POWER_NETLIST_tsf_top ?= build/tsf_top/synth/tsf_top.v
+
+# Routed, each level's final netlist goes with the extraction of its final layout. The rules
+# hold one process model, so that file serves the typical corner as well as the slow and fast.
+power_netlist = $(if $(filter routed,$(TARGETS_STAGE)),build/$(1)/final/$(1).v,build/$(1)/synth/$(1).v)
+power_spef = $(if $(filter routed,$(TARGETS_STAGE)),build/$(1)/final/$(1).spef)
+POWER_NETLIST_tsf_slice ?= $(call power_netlist,tsf_slice)
+POWER_NETLIST_tsf_fabric ?= $(call power_netlist,tsf_fabric)
+POWER_NETLIST_tsf_top ?= $(call power_netlist,tsf_top)
 POWER_NETLISTS = $(POWER_NETLIST_tsf_slice) $(POWER_NETLIST_tsf_fabric) $(POWER_NETLIST_tsf_top)
+POWER_SPEF_tsf_slice ?= $(call power_spef,tsf_slice)
+POWER_SPEF_tsf_fabric ?= $(call power_spef,tsf_fabric)
+POWER_SPEF_tsf_top ?= $(call power_spef,tsf_top)
+
 POWER_SCOPE := power_window/bench/dut
 POWER_SCOPES_tsf_slice := $(foreach index,0 1 2 3,$(POWER_SCOPE)/u_slice$(index))
 POWER_SCOPES_tsf_fabric := $(POWER_SCOPE)/u_fabric
@@ -77,9 +86,15 @@ POWER_SCOPES_tsf_top := $(POWER_SCOPE)
 POWER_LEVEL_NETLISTS_tsf_slice = $(POWER_NETLIST_tsf_slice)
 POWER_LEVEL_NETLISTS_tsf_fabric = $(POWER_NETLIST_tsf_fabric)
 POWER_LEVEL_NETLISTS_tsf_top = $(POWER_NETLIST_tsf_top) $(POWER_NETLIST_tsf_slice) $(POWER_NETLIST_tsf_fabric)
+POWER_LEVEL_SPEFS_tsf_slice = $(POWER_SPEF_tsf_slice)
+POWER_LEVEL_SPEFS_tsf_fabric = $(POWER_SPEF_tsf_fabric)
+POWER_LEVEL_SPEFS_tsf_top = $(strip $(POWER_SPEF_tsf_top) \
+  $(if $(POWER_SPEF_tsf_slice),$(foreach index,0 1 2 3,u_slice$(index)=$(POWER_SPEF_tsf_slice))) \
+  $(if $(POWER_SPEF_tsf_fabric),u_fabric=$(POWER_SPEF_tsf_fabric)))
+power_wires = $(if $(POWER_LEVEL_SPEFS_$(1)),--spef $(POWER_LEVEL_SPEFS_$(1)),--no-parasitics)
 POWER_VECTORS := $(foreach run,idle workload,$(foreach part,control ingress egress ring,tb/vectors/$(run)_$(part).hex))
 
-# Typical-corner views of every threshold flavour and of the memories
+# Typical-corner views of every threshold flavour and of the memories, the corner of sign-off's power check
 POWER_LIB_DIR = $(TARGETS_PLATFORM)/lib/NLDM
 POWER_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE INVBUF SEQ,\
   $(firstword $(wildcard $(POWER_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))))
@@ -125,7 +140,7 @@ define target_idle_power
 .PHONY: target-idle-power-$(1)
 target-idle-power-$(1): $(POWER_BUILD)/idle.vcd $(POWER_BUILD)/workload.vcd
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/idle_power.py --folder $(POWER_BUILD) --level $(1) --netlist $(POWER_LEVEL_NETLISTS_$(1)) \
-	  --sdc constraints/$(1).func.sdc --scope $(POWER_SCOPES_$(1)) --timer '$(TARGETS_OPENROAD)' \
+	  $(call power_wires,$(1)) --sdc constraints/$(1).func.sdc --scope $(POWER_SCOPES_$(1)) --timer '$(POWER_TIMER)' \
 	  --lefs $(POWER_LEFS) --libs $(POWER_CELL_LIBS) $(POWER_MACRO_LIBS)
 targets: target-idle-power-$(1)
 endef
@@ -153,8 +168,16 @@ targets-bad:
 	  --reports build/signoff --tool '$(PNR)' --out $(TARGETS_BUILD)/bad/top_drop)
 	$(call target_must_fail,idle_power,$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/idle_power.py --folder $(TARGETS_BAD)/idle_power \
 	  --level idle_case --netlist $(TARGETS_BAD)/idle_power/idle_case.v --sdc $(TARGETS_BAD)/idle_power/idle_case.sdc \
-	  --scope bench/dut --timer '$(TARGETS_OPENROAD)' --lefs $(POWER_LEFS) --libs $(POWER_CELL_LIBS) \
+	  --no-parasitics --scope bench/dut --timer '$(POWER_TIMER)' --lefs $(POWER_LEFS) --libs $(POWER_CELL_LIBS) \
 	  --output $(TARGETS_BUILD)/bad)
+	@$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/idle_power.py --folder $(TARGETS_BAD)/idle_power --level idle_case \
+	  --netlist $(TARGETS_BAD)/idle_power/idle_case.v --sdc $(TARGETS_BAD)/idle_power/idle_case.sdc \
+	  --spef $(TARGETS_BUILD)/bad/idle_case.spef --scope bench/dut --timer '$(POWER_TIMER)' --lefs $(POWER_LEFS) \
+	  --libs $(POWER_CELL_LIBS) --output $(TARGETS_BUILD)/bad > $(TARGETS_BUILD)/bad/idle_power_spef.log 2>&1; \
+	  status=$$?; cat $(TARGETS_BUILD)/bad/idle_power_spef.log; \
+	  if [ $$status -eq 2 ] && grep -q "idle_case.spef is missing" $(TARGETS_BUILD)/bad/idle_power_spef.log; then \
+	  echo "bad input: idle_power stops without its parasitics, as it must"; \
+	  else echo "bad input: idle_power gave exit $$status without its parasitics, not 2"; exit 1; fi
 	@$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/ir_budget.py --reports $(TARGETS_GOOD)/ir_budget --configs signoff \
 	  > $(TARGETS_BUILD)/bad/ir_budget_good.log 2>&1 || { cat $(TARGETS_BUILD)/bad/ir_budget_good.log; \
 	  echo "good input: ir_budget does not pass"; exit 1; }
