@@ -1,4 +1,4 @@
-# Simulator command lines for the power runs
+# Tool command lines for the power runs
 
 POWER_SIM_THREADS ?= 2
 
@@ -11,3 +11,6 @@ power_sim_build = $(SIM_VERILATOR) --binary --timing --trace-vcd --trace-undersc
 
 # One run of the testbench: $(call power_sim_run,FOLDER,RUN,PLUSARGS,LOG)
 power_sim_run = $(1)/bench +test=$(2) +period_ns=$(or $(TB_PERIOD_NS),0.953674) $(3) > $(4) 2>&1
+
+# Timer for the power sessions
+POWER_TIMER ?= laypnr -exit -no_splash -threads 2
