@@ -101,20 +101,22 @@ does not exist and must stop with exit 2.
 Results
 -------
 
-Run ``flat_timing_3`` was made at commit ``7d1b694`` on the final layouts of
-``tsf_slice_route_8``, ``tsf_fabric_route_11`` and ``tsf_top_route_15``. Every
-driver with a load had parasitics. Slacks are in ps, and every session passes.
+Run ``flat_timing_5`` was made on the final layouts of ``tsf_slice_route_14``
+and ``tsf_fabric_route_16`` (commit ``3f0d711``) and ``tsf_top_route_21``
+(commit ``70cc1f1``), with the spare groups in every level, built from an
+empty build folder. Every driver with a load had parasitics. Slacks are in
+ps, and every session passes.
 
 =========================  ==========  ==========  ===========  ===========
 Group                      func, slow  func, fast  shift, slow  shift, fast
                            setup       hold        setup        hold
 =========================  ==========  ==========  ===========  ===========
-Overall                    42.8        6.3         4,288.9      6.3
-Slice to fabric            472.1       77.9        9,003.6      145.3
-Fabric to slice            460.6       67.4        8,912.8      80.3
-Slice to slice             8,908.2     132.0       8,908.2      132.0
-Top to partitions          92.8        15.3        4,288.9      89.0
-Partitions to top ports    163.8       95.6        5,014.7      95.6
+Overall                    33.2        11.5        4,357.6      11.5
+Slice to fabric            447.0       104.1       8,946.4      145.3
+Fabric to slice            478.6       44.4        8,929.0      52.0
+Slice to slice             8,870.9     122.3       8,870.9      122.3
+Top to partitions          100.2       23.5        4,370.3      101.7
+Partitions to top ports    171.3       95.7        5,004.2      95.7
 =========================  ==========  ==========  ===========  ===========
 
 The worst paths of ``func`` mode were these:
@@ -122,27 +124,35 @@ The worst paths of ``func`` mode were these:
 =================================  ==============================================================================
 Check                              Path
 =================================  ==============================================================================
-Setup, overall                     ``u_slice0/u_ingress.u_placement.u_slot_map.u_macro/rd_out[15]`` to
-                                   ``u_slice0/u_ingress.u_placement.flag_index[6]``
-Setup, slice to fabric             ``u_slice2/u_ingress.u_buffer.ftx_data[160]`` to
-                                   ``u_fabric/u_crossbar.gen_input[2].data_q[160]``
-Setup, fabric to slice             ``u_fabric/u_calendar.grant_slot[21]`` to
-                                   ``u_slice2/u_ingress.u_buffer.grant_slot_q[5]``
-Setup, top to partitions           ``scan_en`` to a scan enable in ``u_slice2/u_ingress.u_buffer``
-Setup, partitions to top ports     ``u_slice0/u_egress.egr_data[11]`` to ``egr0_data[11]``
-Hold, overall                      ``ring_in_data[1]`` to ``u_node.u_request_fifo.words[0][1]`` (``ring_clk``)
-Hold, slice to fabric              ``u_slice1/u_ingress.u_buffer.ftx_side[0]`` to ``u_fabric/u_crossbar.in_side_q[16]``
-Hold, fabric to slice              ``u_fabric/u_calendar.grant_slot[14]`` to
-                                   ``u_slice1/u_ingress.u_buffer.grant_slot_q[6]``
-Hold, top to partitions            ``ing3_ctx[0]`` to ``u_slice3/u_ingress.u_assembler.beat_ctx[0]``
-Hold, partitions to top ports      ``u_slice2/u_ring_node.ring_out_valid`` to ``ring_out_valid``
+Setup, overall                     ``u_slice1/u_ingress.u_buffer.bank_a_addr[2]`` to
+                                   ``u_slice1/u_ingress.u_buffer.first_page``
+Setup, slice to fabric             ``u_slice2/u_ingress.u_buffer.ftx_data[227]`` to
+                                   ``u_fabric/u_crossbar.gen_input[2].data_q[227]``
+Setup, fabric to slice             ``u_fabric/u_calendar.grant_slot[23]`` to
+                                   ``u_slice2/u_ingress.u_buffer.grant_slot_q[7]``
+Setup, top to partitions           ``ing3_valid`` to the enable of ``u_slice3/u_ingress.u_clock_gate``
+Setup, partitions to top ports     ``u_slice0/u_egress.egr_data[85]`` to ``egr0_data[85]``
+Hold, overall                      ``ring_in_data[9]`` to ``u_node.u_request_fifo.words[6][9]`` (``ring_clk``)
+Hold, slice to fabric              ``u_slice0/u_ingress.u_buffer.ftx_data[135]`` to
+                                   ``u_fabric/u_crossbar.gen_input[0].data_q[135]``
+Hold, fabric to slice              ``u_fabric/u_crossbar.gen_output[2].data_q[161]`` to
+                                   ``u_slice2/u_egress.frx_data_q[161]``
+Hold, top to partitions            ``ing1_data[24]`` to ``u_slice1/u_ingress.u_assembler.beat_data[24]``
+Hold, partitions to top ports      ``u_slice2/u_ring_node.ring_out_data[44]`` to ``ring_out_data[44]``
 =================================  ==============================================================================
+
+Run ``flat_timing_4``, on the same partitions and the top of
+``tsf_top_route_20`` (commit ``3f0d711``), passed with 33.2 ps of setup and
+5.9 ps of hold, from ``ring_in_data[32]`` into the top's ring node, under
+the 6.3 ps of ``flat_timing_3``; the top alone read 16.7 ps of hold there.
+The top's routed-layout repair then kept 20 ps of hold instead of 3, and
+``flat_timing_5`` reads 11.5 ps on the same kind of path.
 
 In ``shift`` mode both clocks run at 10 ns, so the ring segments bound the
 boundary groups at the slow corner. In ``func`` mode the channels between
-the slices and the fabric keep at least 460.6 ps of setup slack, so flat
+the slices and the fabric keep at least 447.0 ps of setup slack, so flat
 timing asks for no repeater stage there. The worst hold path of the block
-is that of a ring input into the top's ring node, at 6.3 ps.
+is that of a ring input into the top's ring node, at 11.5 ps.
 
 The earlier run ``flat_timing_1`` (commit ``b387686``, on ``tsf_slice_route_7``,
 ``tsf_fabric_route_9`` and ``tsf_top_route_11``) failed hold at the fast

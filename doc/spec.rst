@@ -568,58 +568,66 @@ A slice holds 13,494 um2 of macros and the fabric 2,809 um2.
 
 Utilization is the standard-cell area (taps, buffers and spares included,
 fill excluded) over the core area less the macro area. So the core area is
-the macro area plus the cell area divided by the target. With the plan's
-estimates of final cell area (5,000 um2 in a slice, 4,000 um2 in the
-fabric), the slice needs 13,494 + 5,000 / 0.53 = 22,928 um2 and the fabric
-2,809 + 4,000 / 0.46 = 11,505 um2.
+the macro area plus the cell area divided by the target.
 
-At the plan's estimate the slice is bound by its macros in both directions.
-Its width is the row of
-eight 256x128 macros as four facing pairs: 8 x 16.72 + 4 x 8.0 (pair
-channels) + 3 x 1.0 (gaps between pairs) + 2 x 1.0 (edges) = 170.8 um, so
-171 um. Its height is a 5 um strip of boundary registers at the fabric edge,
-the 84 um row, a 2 um gap, the 46.8 um staging SRAM and a 1.2 um edge, so
-139 um. A 171 x 139 um slice has 23,769 um2 of core and 10,275 um2 free of
-macros. At 5,000 um2 of cells it comes out at 48.7%, and it reaches 53%
-only at 5,446 um2. With more cells than that, the cell area sets the height
-instead. The fabric, 44 um tall, is set by the calendars and is 262 um long,
-which gives 11,528 um2 and 46% at 4,011 um2 of cells.
+Starting point. The plan estimated 5,000 um2 of final cells in a slice and
+4,000 um2 in the fabric (21,000, 19,000 and 8,500 cells for the slice, the
+fabric and the top's own logic), which gave a slice of 171 x 139 um bound by
+its macros, a fabric of 262 x 44 um bound by its calendars, and a die of
+about 354 x 346 um. These estimates only started the floorplan script; the
+figures below replace them.
 
-========================  =======================================  ============
-Item                      Arithmetic                               Result
-========================  =======================================  ============
-Slice core                171 x 139                                23,769 um2
-Slice free area           23,769 − 13,494                          10,275 um2
-Slice cells for 53%       0.53 x 10,275                            5,446 um2
-Fabric core               262 x 44                                 11,528 um2
-Fabric cells for 46%      0.46 x (11,528 − 2,809)                  4,011 um2
-Top region                80 x 44                                  3,520 um2
-Die width                 171 + 12 + 171                           354 um
-Die height                139 + 12 + 44 + 12 + 139                 346 um
-Die area                  354 x 346                                122,484 um2
-Macro area, all levels    4 x 13,494 + 2,809                       56,786 um2
-Fabric pins of a slice    256 + 16 + 256 + 16 + 1 + 8              553
-Fabric pin span           553 x 0.096 um (two M5 tracks)           53.1 um
-Edge over the fabric      171 − 92                                 79 um
-SLVT cells at most        0.28 x (21,000 / 19,000 / 8,500)         5,880 /
-                                                                   5,320 /
-                                                                   2,380
-Spare area                0.02 x (5,000 / 4,000 / 2,024) um2       100 / 80 /
-                                                                   40 um2
-========================  =======================================  ============
+As built. Synthesis at CONTEXTS = 32 (runs/synthesis.rst) gives the slice
+30,970 cells and 5,441 um2, the fabric 12,608 cells and 2,125 um2, and the
+top's own logic 1,966 cells and 383 um2. The floorplan script adds the scan
+flops' growth, the growth from the scan netlist to the routed layout (20% in
+the slice, 27% in the fabric, as seen in runs tsf_slice_route_13 and
+tsf_fabric_route_14 of ``runs/runs.csv``) and the 2.2% of spare groups, and
+sizes each outline to its target on the row grid. The routed figures are
+those of runs tsf_slice_route_14, tsf_fabric_route_16 and tsf_top_route_20
+(commit 3f0d711), with utilization from the project's script.
 
-The cell areas, cell counts and utilizations above are the plan's estimates
-(the top's 2,024 um2 is its 8,500 cells at the slice's 0.238 um2 per cell).
-They will be replaced by the figures of the first synthesis with scan flops
-and the growth of the first placement. The floorplan script does this
-arithmetic from those figures, with its margins, halos and channels rounded
-to the row and track grid.
+========================  ==========================================  ==============
+Item                      Arithmetic                                  Result
+========================  ==========================================  ==============
+Slice core                168.48 x 165.78                             27,931 um2
+Slice free area           27,931 − 13,494                             14,437 um2
+Slice cells for 53%       0.53 x 14,437                               7,652 um2
+Slice cells, routed       run tsf_slice_route_14                      7,663 um2
+                                                                      (53.1%)
+Slice die                 172.80 x 170.10 (goal 29,400 um2)           29,393 um2
+Fabric core               218.59 x 44.82                              9,797 um2
+Fabric free area          9,797 − 2,809                               6,988 um2
+Fabric cells for 46%      0.46 x 6,988                                3,215 um2
+Fabric cells, routed      run tsf_fabric_route_16                     3,246 um2
+                                                                      (46.4%)
+Fabric die                222.91 x 49.14 (goal 11,000 um2)            10,954 um2
+Top's own cells, routed   run tsf_top_route_20 (port buffers,         1,014 um2
+                          repeaters, spares, taps)
+Die width                 2.16 + 172.80 + 10.80 + 172.80 + 2.16       360.77 um
+                          (within the row grid)
+Die height                2 x (2.16 + 2.70) + 2 x 170.10              420.66 um
+                          + 2 x 10.80 + 49.14
+Die area                  360.77 x 420.66 (goal 152,000 um2)          151,763 um2
+SLVT cells at most        0.28 x routed cells (45,170 / 21,504 /      12,648 / 6,021
+                          7,528, slice / fabric / top)                / 2,108
+SLVT cells, routed        ``make target-slvt-*``                      2,158 / 674 /
+                                                                      81
+Spare area, 2% of cells   0.02 x (7,663 / 3,246 / 1,014) um2          153 / 65 /
+                                                                      20 um2
+Spare area, routed        ``make target-spares-*``: share of the      2.28% / 2.32%
+                          level's cell area                           / 11.43%
+========================  ==========================================  ==============
 
-Taps, scan, the clock tree and repair add 7 to 16 points to the synthesized
-area. The first cut in the plan (170 x 135 um slices) leaves only 4.2 um of
-height beside the 84 um row and the 46.8 um staging SRAM, which cannot hold
-the halos and the boundary register strip, so the slice outline is 171 x 139
-um and the die grows to 354 x 346 um.
+The slice came out 53% over the plan's cell area, since its per-context
+state, the ingress delay line and the flag flops of every slot are what the
+estimate missed (runs/synthesis.rst); its cells, not its macros, set its
+height. The fabric and the top need less logic than planned. At the top the
+spares' share is set by their reach, not their area: the top's own rows
+(region, channels and edge rows) are long and hold few cells, so groups of
+gates stand every 18 um along them. Nothing is padded or cut to meet the
+estimates, and the cell ceilings in the limits (twice each level's estimate)
+still hold.
 
 Slice
 ~~~~~
@@ -700,23 +708,25 @@ more than the part of the slice's edge that lies over the fabric.
 Outlines as built
 ~~~~~~~~~~~~~~~~~
 
-The floorplan script sizes every outline from the netlists with scan flops
-and the growth of the first placement, so the built outlines differ from the
-estimates above. The slice's cells set its height, and the fabric's length is
-the span of its pins plus the row of calendars. The top adds a strip of
-twelve rows between the die edge and each row of slices, so that every client
-port gets its buffer.
+The floorplan script sizes every outline from the netlists with scan flops,
+the growth seen in the routed layouts and the spare groups, so the built
+outlines differ from the estimates above. The slice's cells set its height,
+and the fabric's length is the span of its pins plus the row of calendars.
+The top adds a strip of ten rows between the die edge and each row of
+slices, so that every client port gets its buffer.
 
-=========  ====================  ====================  ===================
-Level      Die (um)              Core (um)             Routed utilization
-=========  ====================  ====================  ===================
-Slice      172.80 x 165.78       168.48 x 161.46       53.4% (target 53%)
-Fabric     222.91 x 47.52        218.59 x 43.20        46.6% (target 46%)
-Top        360.77 x 411.48       356.45 x 407.16       not a target
-=========  ====================  ====================  ===================
+=========  ====================  ====================  ===================  ================
+Level      Die (um)              Core (um)             Routed utilization   Die area, goal
+=========  ====================  ====================  ===================  ================
+Slice      172.80 x 170.10       168.48 x 165.78       53.1% (target 53%)   29,393 / 29,400
+Fabric     222.91 x 49.14        218.59 x 44.82        46.4% (target 46%)   10,954 / 11,000
+Top        360.77 x 420.66       356.45 x 416.34       not a target         151,763 /
+                                                                            152,000
+=========  ====================  ====================  ===================  ================
 
-The utilizations are those of the routed databases of runs tsf_slice_route_8
-and tsf_fabric_route_11 in ``runs/runs.csv``.
+The utilizations are those of the routed databases of runs tsf_slice_route_14
+and tsf_fabric_route_16 in ``runs/runs.csv`` (commit 3f0d711); the die areas
+are in um2, against the goals of the locked limits.
 
 Channels and layers
 ~~~~~~~~~~~~~~~~~~~
@@ -744,7 +754,14 @@ vertically over the macros and connecting to their M4 power pins, and M6
 straps that are also its power pins. The top adds M7 straps over the whole
 die, M8 and M9 above them, fed at the bump positions in ``power.sources``.
 Strap pitches are set in the grid script and held to the drop budgets in
-section Power by the static IR analysis.
+section Power by the static IR analysis. Sign-off draws each partition's
+current from its M6 pins at the partition's centre line, and with M7 pairs
+every 10.8 um and 1.6 um M8 and M9 straps the top read 2.0% (VDD) and 2.1%
+(VSS) at the fabric, over its 2% share; 40% of that lay on the 1.6 um of M6
+pin between the centre line and the next M7 strap. The M7 pairs now stand
+every 5.4 um with one on the fabric's centre line (the slices' centres fall
+on the same grid within 0.05 um), M8 and M9 straps have the deck's greatest
+width of 2 um, and the channel straps stop a halo short of each partition.
 
 Timing budgets
 --------------

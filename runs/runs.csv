@@ -85,3 +85,26 @@ tsf_top_route_14,tsf_top,route,52.9,0.0,20.8,0,0,958.1,4.8,99d6423
 tsf_top_cts_15,tsf_top,cts,16.9,0.0,16.0,,,825.9,4.1,
 tsf_top_global_route_15,tsf_top,global_route,19.9,0.0,23.1,0,,963.2,4.8,
 tsf_top_route_15,tsf_top,route,54.8,0.0,21.9,0,0,963.2,4.8,7d1b694
+tsf_slice_route_9,tsf_slice,route,3.7,0.0,4.3,0,0,7519.2,53.8,
+tsf_slice_route_10,tsf_slice,route,6.4,0.0,10.4,0,0,7608.7,54.4,
+tsf_slice_route_11,tsf_slice,route,4.6,0.0,11.6,0,0,7718.5,53.8,bc46b17
+tsf_slice_route_12,tsf_slice,route,5.1,0.0,11.1,0,0,7719.2,53.8,a0429bb
+tsf_slice_route_13,tsf_slice,route,9.6,0.0,11.1,0,0,7762.5,54.1,
+tsf_slice_cts_14,tsf_slice,cts,-4.5,-10.2,6.1,,,7343.5,50.9,
+tsf_slice_global_route_14,tsf_slice,global_route,-5.1,-8.1,12.9,0,,7538.9,52.2,
+tsf_slice_route_14,tsf_slice,route,8.5,0.0,10.3,0,0,7663.2,53.1,3f0d711
+tsf_fabric_route_12,tsf_fabric,route,63.1,0.0,8.7,0,0,3158.5,47.6,
+tsf_fabric_route_13,tsf_fabric,route,27.5,0.0,12.1,0,0,3237.1,47.1,
+tsf_fabric_route_14,tsf_fabric,route,29.4,0.0,9.0,0,0,3163.1,45.3,8409257
+tsf_fabric_route_15,tsf_fabric,route,44.1,0.0,14.0,0,0,3227.7,46.2,bc46b17
+tsf_fabric_cts_16,tsf_fabric,cts,41.3,0.0,6.2,,,3100.0,44.4,
+tsf_fabric_global_route_16,tsf_fabric,global_route,27.2,0.0,6.3,0,,3209.8,45.9,
+tsf_fabric_route_16,tsf_fabric,route,44.6,0.0,12.2,0,0,3245.9,46.4,3f0d711
+tsf_top_global_route_16,tsf_top,global_route,-73.8,-267.6,-0.1,0,,1487.7,7.3,8409257
+tsf_top_route_17,tsf_top,route,63.5,0.0,22.1,0,9,1074.8,5.3,
+tsf_top_route_18,tsf_top,route,47.8,0.0,19.8,0,0,1063.0,5.2,
+tsf_top_route_19,tsf_top,route,51.9,0.0,20.6,0,0,1059.7,5.2,bc46b17
+tsf_top_cts_20,tsf_top,cts,60.6,0.0,16.0,,,944.7,4.8,
+tsf_top_global_route_20,tsf_top,global_route,40.9,0.0,21.3,0,,1013.6,5.1,
+tsf_top_route_20,tsf_top,route,77.7,0.0,16.7,0,0,1013.6,5.1,3f0d711
+tsf_top_route_21,tsf_top,route,82.1,0.0,22.1,0,0,1083.7,5.5,70cc1f1
