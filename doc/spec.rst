@@ -656,9 +656,10 @@ The eight calendars stand together as four facing pairs with 6.48 um
 channels, a halo to the right of the span of the fabric pins, and the
 fabric ends with them. Only M5 and M6 cross a macro, and the crossbar's
 wires need the width of the band. The calendars stand on the core's lower
-edge with a halo above them, so the band is 47.52 um tall. The 18.1 um of
-band beyond the fabric's right end is top-level area, like the region at
-the band's left end, and is no channel.
+edge with a halo above them, which needs a band of 47.52 um; with its spare
+groups the fabric's cells need more at 46%, so the band is 49.14 um tall.
+The 18.1 um of band beyond the fabric's right end is top-level area, like
+the region at the band's left end, and is no channel.
 
 Pins
 ~~~~
@@ -698,7 +699,7 @@ Pins
    * - Die, top and bottom
      - Client buses
      - M5, over the slices' client pins, each through a buffer in the
-       3.24 um strip of rows between the die edge and the slice
+       2.70 um strip of rows between the die edge and the slice
 
 Because slices 1 and 3 are mirrored, the fabric's pins for ports 1 and 3 are
 in the reverse bit order of ports 0 and 2, so that every connection crosses
