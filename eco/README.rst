@@ -126,21 +126,27 @@ Open items
 * Some rules cannot be aimed from the ports or made there at all, and are
   checked only by reading the RTL (respin document, section Verification).
 * The patched testbench was not run in the four-state simulator.
-* The layout change at the top, the equivalence of both changed netlists
-  with the patched RTL and the respin's sign-off runs are still to come
-  (section Layout change).
+* Both layout changes ran only on a trial layout of the base, not yet on the
+  base flow's own final layouts. The equivalence check gives no answer on
+  the changed slice (exit 2, which fails), while sign-off's rtl check proves
+  it; the XOR of the top stops on an unnamed marker layer of the soft
+  placement blockages; the respin's timing, DRC, LVS and power sign-off have
+  not run (section Layout change).
 
 Layout change
 -------------
 
-The missed-replay flag is added to the slice's routed database by
-``eco/eco_slice.tcl``, a session of the router that ``eco/eco.mk`` runs. It
-builds the flop's new next state from nine spare gates, reuses the kept
-``STATUS`` bit 15 flop in place, and moves no cell and no shape through M1.
-The switchover change at the top has no script yet.
+Each change is a script on its level's routed database, a session of the
+router that ``eco/eco.mk`` runs. ``eco/eco_slice.tcl`` adds the missed-replay
+flag to the slice. It builds the flop's new next state from nine spare gates
+and reuses the kept ``STATUS`` bit 15 flop in place. ``eco/eco_top.tcl`` makes
+the top's switchover wait for a frame boundary. It builds a qualified period
+boundary from eleven spare gates and hands it to the switchover state
+machine. Neither moves a cell or a shape through M1, and neither needs a
+spare flop.
 
-Gates
-~~~~~
+Gates of the slice
+~~~~~~~~~~~~~~~~~~
 
 Every register of the kit's scan library gives ``QN`` alone, so each register
 input below is the complement of the register. The table is written out in
@@ -172,6 +178,66 @@ drivers of its inputs (and, for the last gate, the flag flop). A spare is
 free while all its inputs sit on its group's tie net and its output has a
 net of its own with a via on the pin.
 
+Gates of the top
+~~~~~~~~~~~~~~~~
+
+In the synthesized timebase the state machine reads the period boundary
+(``started`` and ``cycle`` at 511) on a single net, which also feeds the
+period counter and its clock gate. The change leaves that net in place and
+gives the state machine a qualified copy instead::
+
+    notice_boundary = boundary & (PERIOD == 254 | state past ARMED)
+
+In ``IDLE`` and ``ARMED`` this is the patch's ``notice_boundary``. Past
+``ARMED`` (``NOTICE``, ``FLIPPED``, ``DRAIN`` and the unused codes) it equals
+the plain boundary, so those transitions and the page register keep their
+behaviour. The state keeps its binary code (``IDLE`` 0, ``ARMED`` 1,
+``NOTICE`` 2, ``FLIPPED`` 3, ``DRAIN`` 4), so past ``ARMED`` is bit 1 or bit 2
+set.
+
+==========================  =====  ==================================================  ===========================
+Net                         Gate   Inputs                                              Value
+==========================  =====  ==================================================  ===========================
+``respin_period_76``        NOR2   ``period[7]``, ``period[6]``                        period[7] & period[6]
+``respin_period_54``        NOR2   ``period[5]``, ``period[4]``                        period[5] & period[4]
+``respin_period_32``        NOR2   ``period[3]``, ``period[2]``                        period[3] & period[2]
+``respin_period_0``         INV    ``period[0]``                                       period[0]
+``respin_period_10``        NOR2   ``period[1]``, ``respin_period_0``                  period[1] & !period[0]
+``respin_period_high_n``    NAND2  ``respin_period_76``, ``respin_period_54``          !(period[7:4] == 1111)
+``respin_period_low_n``     NAND2  ``respin_period_32``, ``respin_period_10``          !(period[3:0] == 1110)
+``respin_period_254``       NOR2   the two nets above                                  period == 254
+``respin_past_armed``       NAND2  ``switch_state[1]``, ``switch_state[2]``            switch_state[1] |
+                                                                                       switch_state[2]
+``respin_notice_open``      AO22   A1 and A2 ``respin_period_254``,                    period == 254 | past ARMED
+                                   B1 and B2 ``respin_past_armed``
+``respin_notice_boundary``  AO22   A1 the boundary, A2 ``respin_notice_open``,         notice_boundary
+                                   B1 and B2 tied
+==========================  =====  ==================================================  ===========================
+
+The respin document's budget counts eleven gates, and the change uses eleven,
+though not the budget's mix. Every AO21 spare at the top has the vias of A2
+and B 54 nm apart on one M2 track, so none can take two different nets there
+(see below). The AO22 spares have their A pins on one track and their B pins
+on the next, so paired inputs make one an OR gate, and B1 and B2 left on the
+tie net an AND gate. The late boundary then passes a single gate. A first
+try with two NAND2 gates on that path left the top's setup WNS at -40.8 ps.
+
+The script finds the boundary by its function and does not rely on a net
+name. It evaluates every net of the fan-in of the three ``switch_state``
+registers from the cells' logic functions, on 400 samples of random register
+values in which half hold ``started`` and ``cycle`` at the boundary, some of
+them less one bit. Exactly one net (a buffered copy would be passed over)
+must follow the boundary on every sample. Each input pin on that net whose
+logic reaches a ``switch_state`` register moves to ``respin_notice_boundary``,
+and that logic may reach no register but the state and ``page``. On the
+trial layout these are three pins, the ones of the ``ARMED``/``FLIPPED``
+term, the ``NOTICE`` term and the ``IDLE`` decode. The ``NOTICE`` term would
+do with the plain boundary, but one rule for all pins is easier to check,
+and the equivalence check below proves the result.
+
+Each gate takes the nearest free spare of its type, as in the slice, and the
+last one is measured from the state machine's pins too.
+
 How M1 stays unchanged
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -197,16 +263,18 @@ unless the base gives it one (see below).
 
 The script keeps every pin's via where it is:
 
-* A spare input that moves to a new net takes its via with it, and so does
-  the flag flop's D pin, which the router reaches on its own M2 shape.
+* A spare input that moves to a new net takes its via with it, and so do
+  the flag flop's D pin in the slice (which the router reaches on its own M2
+  shape) and the state machine's pins at the top. The net they leave keeps
+  the vias of its other pins.
 * A tie net that loses pins keeps only the vias of the pins that stay on it
   and is routed again between them. The flop's old tie net keeps its one via
   and a 36 nm M2 stub, so that the router does not drop the lone via.
 * The router places a pin's via where it likes and took most of the kept
-  vias away in a first try (25 vias moved). Before detailed routing the
-  script covers the M1 shapes of every pin of the touched nets with V1
-  blockages that leave a 54 nm opening at the pin's old via, and it removes
-  them afterwards.
+  vias away in a first try (25 vias moved in the slice, 40 at the top).
+  Before detailed routing the script covers the M1 shapes of every pin of
+  the touched nets with V1 blockages that leave a 54 nm opening at the pin's
+  old via, and it removes them afterwards.
 * Two vias of one tie net that stand less than 59 nm apart on one M2 track
   are joined by the tie net's wire. Once one of them moves to another net,
   their M2 landings face each other closer than the end-of-line space, and no
@@ -242,24 +310,29 @@ stage counts the spares whose output still has its via
 Results
 ~~~~~~~
 
-On the trial layout of the slice with the output stubs:
+On the trial layouts of the slice and the top with the output stubs, each
+change run on 4 threads:
 
-==============================================  =================================================
-Figure                                          Result
-==============================================  =================================================
-Gates                                           9 (3 NOR2, 3 NAND2, 1 INV, 2 AO21), limit under 30
-Spares passed over for facing line ends         29
-Nets rerouted                                   23 (sign-off's ``nets_rerouted`` reads 32)
-Longest new wire                                ``respin_flag_d``, 57.7 um
-V1 vias added or removed                        0
-Router violations, antenna nets                 0, 0
-Setup and hold WNS                              4.8 ps and 11.0 ps, as at the start
-Run time                                        17 s wall, 9.5 s of it for the change (4 threads)
-Sign-off ``frozen``                             pass, 8 of 8 items
-Sign-off ``routing`` and ``placement``          pass (0 opens, 0 shorts, 0 rule violations)
-XOR against the base's GDS                      19 layers through M1 identical, V1 identical,
-                                                M2 to M6 changed
-==============================================  =================================================
+=======================================  ==================================  ==================================
+Figure                                   Slice                               Top
+=======================================  ==================================  ==================================
+Gates (limit under 30)                   9 (3 NOR2, 3 NAND2, 1 INV, 2 AO21)  11 (5 NOR2, 3 NAND2, 1 INV, 2 AO22)
+Spares passed over for facing line ends  29                                  5
+Nets rerouted                            23 (sign-off's ``nets_rerouted``    27 (sign-off's ``nets_rerouted``
+                                         reads 32)                           reads 38)
+Longest new wire                         ``respin_flag_d``, 57.6 um          ``respin_notice_boundary``, 28.6 um
+V1 vias added or removed                 0                                   0
+Router violations, antenna nets          0, 0                                0, 0
+Setup WNS, start and change              5.1 ps, 5.1 ps                      63.1 ps, 21.1 ps
+Hold WNS, start and change               11.1 ps, 11.1 ps                    19.3 ps, 19.3 ps
+Run time                                 16 s wall, 8.9 s for the change     19 s wall, 14.5 s for the change
+=======================================  ==================================  ==================================
+
+The top's worst setup path now runs from ``cycle[1]`` through the boundary,
+``respin_notice_boundary`` (72 ps, with 80 ps of slew on its 28.6 um wire)
+and the ``NOTICE`` term into ``switch_state[0]``. Leaving that one pin on
+the plain boundary would take the AO22 out of this path, if the margin is
+ever needed.
 
 The two AO21 gates came from groups 17.8 um and 57 um away, because most
 nearer AO21 spares have the vias of A2 and B side by side on one track. The
@@ -268,13 +341,80 @@ detailed routing did not help, since the router chose its own places again
 (80 spares passed over), so holding them would need the same kind of V1
 blockages in the base's route stage.
 
+Equivalence
+~~~~~~~~~~~
+
+``tools/respin_equiv.mk`` proves each changed netlist against the patched
+RTL in ``build/respin/`` as the base's netlists are proved, with the scan
+enable held low and the scan outputs taken off both sides. The top takes the
+slice and the fabric as black boxes. The stage netlists that synthesis leaves
+for the base's proofs describe the base RTL, and with them the changed top
+gave no answer after three minutes, so these proofs go without them.
+
+=========================================  =========================================================
+Proof                                      Result
+=========================================  =========================================================
+Changed top against the patched RTL        equivalent (exit 0), in 3 s
+Base top against the patched RTL           not proved, as it must be: once not equivalent (exit 1,
+(``respin-equiv-bad``)                     first difference at ``u_slice0.tb_switch``), and twice
+                                           no answer (exit 2) in under 3 minutes
+Changed slice against the patched RTL      no answer (exit 2) after 9 minutes, so it fails
+=========================================  =========================================================
+
+The slice's proof found no relation between the two designs' registers,
+also with the stage netlists of the base's synthesis (14 minutes) or of a
+synthesis of the patched RTL (12 minutes), and with ``rst_n`` named as the
+reset it had not finished after 25 minutes. The base's routed slice, which
+lacks the flag, gets the same answer against the patched RTL (exit 2, 12
+minutes), so on the slice this answer tells nothing either way. The same
+check proves the base's routed slice against the base RTL, and sign-off's
+``rtl`` check proves the changed slice against the patched RTL (below). A
+simulation of the flag flop's D logic in the changed database over all 512
+values of its nine register inputs matched the RTL's next state.
+
+Sign-off
+~~~~~~~~
+
+``signoff/respin/tsf_slice.toml`` and ``signoff/respin/tsf_top.toml``
+include the base's locked limits and name the design descriptions beside
+them, which list the patched RTL and bench in ``build/respin/``. Their
+``[frozen]`` table starts from the base's final DEF, keeps placement, base
+layers, clock tree, pins, outline and ports, and compares V0 and M1. Goals
+hold ``cells_added``, ``cells_removed``, ``cells_resized`` and
+``cells_moved`` at 0. The variables ``base`` and ``respin`` name the base's
+build folder and ``ECO_BUILD``, and layouts built elsewhere are checked by
+setting them::
+
+    signoff run signoff/respin/tsf_top.toml --only frozen,equiv,rtl,routing \
+      --out build/respin/signoff/tsf_top -D base=build/trial -D respin=build/trial/respin
+
+The netlist under ``files.synth`` is the change's own, so ``equiv`` only
+shows that the DEF and that netlist agree, and ``rtl`` is the proof against
+the patched RTL.
+
+==========  =================================================  =================================================
+Item        Slice                                              Top
+==========  =================================================  =================================================
+frozen      pass, 8 of 8 items (0 cells added, removed,        pass, 8 of 8 items (0 cells added, removed,
+            resized or moved)                                  resized or moved)
+equiv       pass, 6 of 6 items                                 pass, 6 of 6 items
+rtl         pass: 585 outputs, 10,998 registers' next states,  pass: 1,105 outputs, 880 registers' next states,
+            1,463 macro inputs                                 3,580 macro inputs
+routing     pass (0 opens, 0 shorts, 0 rule violations)        pass (0 opens, 0 shorts, 0 rule violations)
+XOR         19 layers through M1 identical, V1 identical,      19 layers through M1 identical once the
+            M2 to M6 changed                                   channels' placement blockages are taken out
+                                                               (see below), M2 to M7 changed
+==========  =================================================  =================================================
+
 Make targets
 ~~~~~~~~~~~~
 
 ``eco/eco.mk`` is read by the project's ``Makefile`` after ``flow/flow.mk``.
 ``ECO_START_<level>`` names the start database and ``ECO_BASE_GDS_<level>``
 the GDS to compare with. Both default to the base's final layout, and the
-results go to ``ECO_BUILD`` (``build/respin/<level>/``).
+results go to ``ECO_BUILD`` (``build/respin/<level>/``). The top reads the
+partitions' views from ``ECO_VIEWS`` (the base's build folder), and its GDS
+takes the changed slice's GDS and the fabric's from ``ECO_FABRIC_GDS``.
 
 =====================  ================================================================
 Target                 What it does
@@ -290,6 +430,14 @@ Target                 What it does
 ``eco-xor-bad``        Runs the XOR on the made-up layouts of ``tests/cases/xor_bad/``:
                        an M1 shape moved by 36 nm must fail it, a missing file must stop
                        it, and an M2 wire moved must pass.
+``eco-tsf_top``,       The same for the top. Its GDS holds the changed slice.
+``eco-gds-tsf_top``,
+``eco-xor-tsf_top``
+``respin-equiv``       Proves both changed netlists against the patched RTL
+                       (``respin-equiv-tsf_slice``, ``respin-equiv-tsf_top``). Only a
+                       proof passes.
+``respin-equiv-bad``   Runs the proof on the base's routed top, which must not prove
+                       (exit 1 or 2).
 =====================  ================================================================
 
 The XOR reads the layer names from the kit's KLayout layer properties and
@@ -300,8 +448,14 @@ that neither names stops it.
 Not done
 ~~~~~~~~
 
-* The switchover change at the top.
-* The equivalence of the changed netlist with the patched RTL, and timing
-  sign-off of the changed slice.
-* All figures come from a trial layout of the base with the stubs added; the
-  base flow now draws them, and the change has still to run on its layout.
+* The slice's proof gives no answer (exit 2), so ``respin-equiv-tsf_slice``
+  fails, although sign-off's ``rtl`` check passes on the same netlist.
+* ``eco-xor-tsf_top`` stops, because the top's GDS holds a layer that the
+  kit's layer map does not name (31/0). It holds the five soft placement
+  blockages of the channels, which the GDS writer takes from the DEF, and it
+  is the same in both files. The XOR on copies without it passed. The XOR
+  script or the GDS merge has to name that layer.
+* Sign-off's timing, power, DRC, LVS and other checks have not run on the
+  changed layouts, and the whole respin sign-off has not run.
+* All figures come from trial layouts of the base. The change has still to
+  run on the base flow's own final layouts.

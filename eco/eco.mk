@@ -10,6 +10,12 @@ ECO_XOR_THREADS ?= 4
 # Start database and GDS of each level: the base's final layout unless given
 ECO_START_tsf_slice ?= $(BUILD)/tsf_slice/final/tsf_slice.odb
 ECO_BASE_GDS_tsf_slice ?= $(BUILD)/tsf_slice/final/tsf_slice.gds
+ECO_START_tsf_top ?= $(BUILD)/tsf_top/final/tsf_top.odb
+ECO_BASE_GDS_tsf_top ?= $(BUILD)/tsf_top/final/tsf_top.gds
+
+# The partitions' views and the fabric's GDS, which the top reads as the base made them
+ECO_VIEWS ?= $(BUILD)
+ECO_FABRIC_GDS ?= $(BUILD)/tsf_fabric/final/tsf_fabric.gds
 
 # One session of the place-and-route tool on a level's change: $(call eco_pnr,LEVEL,SCRIPT)
 eco_pnr = mkdir -p $(ECO_BUILD)/$(1)/logs && cd $(PROJECT_DIR) && \
@@ -24,6 +30,36 @@ $(ECO_BUILD)/tsf_slice/eco.json: $(ECO_START_tsf_slice) $(PROJECT_DIR)/eco/eco_s
 	@rm -f $@
 	$(call eco_pnr,tsf_slice,eco_slice)
 	@cat $(ECO_BUILD)/tsf_slice/eco_report.txt
+
+# Top: the switchover on a frame boundary
+# The top's stages read the partitions' views from beside the level's folder.
+# The slice's change leaves its ports and their timing arcs as they were, so
+# the base's views stand for it.
+ECO_PARTITIONS := tsf_slice tsf_fabric
+ECO_VIEW_LEFS = $(foreach block,$(ECO_PARTITIONS),$(ECO_BUILD)/$(block)/views/$(block).lef)
+
+define eco_views
+$(ECO_BUILD)/$(1)/views/views.done: $(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(ECO_VIEWS)/$(1)/views/$(1)$(view))
+	@rm -f $$@
+	mkdir -p $$(@D)
+	cp $$^ $$(@D)/
+	touch $$@
+endef
+$(foreach block,$(ECO_PARTITIONS),$(eval $(call eco_views,$(block))))
+
+$(ECO_BUILD)/tsf_top/eco.json: $(ECO_START_tsf_top) $(PROJECT_DIR)/eco/eco_top.tcl $(FLOW_DIR)/common.tcl \
+		$(FLOW_DIR)/tsf_top.cfg $(SDC_tsf_top) $(SDC_SHARED) \
+		$(foreach block,$(ECO_PARTITIONS),$(ECO_BUILD)/$(block)/views/views.done)
+	@rm -f $@
+	$(call eco_pnr,tsf_top,eco_top)
+	@cat $(ECO_BUILD)/tsf_top/eco_report.txt
+
+# GDS of the changed top, with the changed slice inside it
+$(ECO_BUILD)/tsf_top/gds.done: $(ECO_BUILD)/tsf_top/eco.json $(ECO_BUILD)/tsf_slice/gds.done $(FLOW_DIR)/gds.py
+	$(PYTHON) $(FLOW_DIR)/gds.py --def $(ECO_BUILD)/tsf_top/tsf_top.def --tech $(ECO_TECH) \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(ECO_VIEW_LEFS) \
+		--gds $(CELL_GDS) $(ECO_BUILD)/tsf_slice/tsf_slice.gds $(ECO_FABRIC_GDS) --out $(ECO_BUILD)/tsf_top/tsf_top.gds
+	touch $@
 
 # GDS of a changed level, merged as the base's is
 $(ECO_BUILD)/%/gds.done: $(ECO_BUILD)/%/eco.json $(FLOW_DIR)/gds.py
@@ -43,7 +79,7 @@ eco-gds-$(1): $(ECO_BUILD)/$(1)/gds.done
 eco-xor-$(1): $(ECO_BUILD)/$(1)/gds.done
 	$(eco_xor) $(ECO_BASE_GDS_$(1)) $(ECO_BUILD)/$(1)/$(1).gds --report $(ECO_BUILD)/$(1)/xor.txt
 endef
-$(foreach level,tsf_slice,$(eval $(call eco_level,$(level))))
+$(foreach level,tsf_slice tsf_top,$(eval $(call eco_level,$(level))))
 
 # Bad inputs of the XOR: one M1 shape moved must fail it (exit 1), a change on
 # M2 alone must pass, and a missing file must stop it (exit 2).
@@ -62,5 +98,8 @@ eco-xor-bad:
 	  { echo "good input: m2_moved does not pass"; exit 1; }
 	@echo "good input: m2_moved passes"
 
-eco: eco-xor-tsf_slice
+eco: eco-xor-tsf_slice eco-xor-tsf_top
 .PHONY: eco
+
+# Equivalence of the changed netlists with the patched RTL
+include $(PROJECT_DIR)/tools/respin_equiv.mk
