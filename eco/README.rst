@@ -129,9 +129,10 @@ Open items
 * Both layout changes ran only on a trial layout of the base, not yet on the
   base flow's own final layouts. The equivalence check gives no answer on
   the changed slice (exit 2, which fails), while sign-off's rtl check proves
-  it; the XOR of the top stops on an unnamed marker layer of the soft
-  placement blockages; the respin's timing, DRC, LVS and power sign-off have
-  not run (section Layout change).
+  it; the respin's timing, DRC, LVS and power sign-off have not run (section
+  Layout change). On the trial layouts the XOR shows all 19 layers through
+  M1 identical at both levels (the top's soft placement blockages, on a layer
+  the layer map does not name, are identical in both files and passed over).
 
 Layout change
 -------------
@@ -450,11 +451,11 @@ Not done
 
 * The slice's proof gives no answer (exit 2), so ``respin-equiv-tsf_slice``
   fails, although sign-off's ``rtl`` check passes on the same netlist.
-* ``eco-xor-tsf_top`` stops, because the top's GDS holds a layer that the
-  kit's layer map does not name (31/0). It holds the five soft placement
-  blockages of the channels, which the GDS writer takes from the DEF, and it
-  is the same in both files. The XOR on copies without it passed. The XOR
-  script or the GDS merge has to name that layer.
+* The top's GDS holds a layer that the kit's layer map does not name
+  (31/0): the five soft placement blockages of the channels, which the GDS
+  writer takes from the DEF. The XOR passes over such a layer only where both
+  files hold the same shapes on it, and stops otherwise; on the trial top it
+  was the same in both, and all 19 layers through M1 were identical.
 * Sign-off's timing, power, DRC, LVS and other checks have not run on the
   changed layouts, and the whole respin sign-off has not run.
 * All figures come from trial layouts of the base. The change has still to

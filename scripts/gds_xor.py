@@ -102,10 +102,16 @@ def main():
             for index in layout.layer_indexes():
                 info = layout.get_info(index)
                 keys.add((info.layer, info.datatype))
+        # A layer that the layer map does not name (the soft placement blockages
+        # that the DEF reader writes, say) cannot be put above or below M1. It
+        # is passed over only where both files hold the same shapes on it.
         unnamed = sorted(key for key in keys if key not in names)
-        if unnamed:
-            raise CannotRun("layers without a name in the layer map: "
-                            + ", ".join(f"{layer}/{datatype}" for layer, datatype in unnamed))
+        unnamed_differing = [key for key in unnamed
+                             if not xor_layer(base, changed, key, args.tile, args.threads).is_empty()]
+        if unnamed_differing:
+            raise CannotRun("layers without a name in the layer map differ: "
+                            + ", ".join(f"{layer}/{datatype}" for layer, datatype in unnamed_differing))
+        keys -= set(unnamed)
         lower = sorted(key for key in keys if not UPPER.match(names[key].split()[0]))
         upper = sorted(key for key in keys if UPPER.match(names[key].split()[0]))
         for needed in ("M1", "V0"):
@@ -114,6 +120,9 @@ def main():
 
         lines.append(f"base {args.base}, top cell {base[1].name}")
         lines.append(f"changed {args.changed}, top cell {changed[1].name}")
+        if unnamed:
+            lines.append("layers without a name, identical in both: "
+                         + ", ".join(f"{layer}/{datatype}" for layer, datatype in unnamed))
         lines.append("")
         lines.append("Layers through M1")
         differing = 0
