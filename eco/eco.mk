@@ -94,9 +94,15 @@ eco-xor-bad:
 	@$(eco_xor) $(ECO_XOR_CASES)/base.gds $(ECO_XOR_CASES)/missing.gds; status=$$?; \
 	  if [ $$status -eq 2 ]; then echo "bad input: a missing file stops the XOR, as it must"; \
 	  else echo "bad input: a missing file gave exit $$status, not 2"; exit 1; fi
+	@$(eco_xor) $(ECO_XOR_CASES)/unnamed_base.gds $(ECO_XOR_CASES)/unnamed_moved.gds; status=$$?; \
+	  if [ $$status -eq 2 ]; then echo "bad input: a differing layer without a name stops the XOR, as it must"; \
+	  else echo "bad input: a differing layer without a name gave exit $$status, not 2"; exit 1; fi
 	@$(eco_xor) $(ECO_XOR_CASES)/base.gds $(ECO_XOR_CASES)/m2_moved.gds || \
 	  { echo "good input: m2_moved does not pass"; exit 1; }
 	@echo "good input: m2_moved passes"
+	@$(eco_xor) $(ECO_XOR_CASES)/unnamed_base.gds $(ECO_XOR_CASES)/unnamed_same.gds || \
+	  { echo "good input: an equal layer without a name does not pass"; exit 1; }
+	@echo "good input: an equal layer without a name passes"
 
 eco: eco-xor-tsf_slice eco-xor-tsf_top
 .PHONY: eco

@@ -22,9 +22,10 @@ def box(x0, y0, x1, y1):
     return db.DBox(x0, y0, x1, y1)
 
 
-def layout(m1_shift=0.0, m2_shift=0.0):
+def layout(m1_shift=0.0, m2_shift=0.0, unnamed_shift=None):
     """A row of two copies of one cell, with a via and a wire on top. The shifts move
-    the top cell's M1 landing and M2 wire along x (um)."""
+    the top cell's M1 landing and M2 wire along x (um). With unnamed_shift, the top
+    cell also holds a box on layer 31/0, which the kit's layer map does not name."""
     result = db.Layout()
     result.dbu = 0.001
     layers = {key: result.layer(*key) for key in (FIN, GATE, ACTIVE, V0, M1, M1_PIN, M2, V1, BOUNDARY)}
@@ -47,6 +48,8 @@ def layout(m1_shift=0.0, m2_shift=0.0):
     top.shapes(layers[M1]).insert(box(x - 0.009, 0.106, x + 0.009, 0.128))
     top.shapes(layers[V1]).insert(box(0.288, 0.108, 0.306, 0.126))
     top.shapes(layers[M2]).insert(box(0.283 + m2_shift, 0.108, 0.657 + m2_shift, 0.126))
+    if unnamed_shift is not None:
+        top.shapes(result.layer(31, 0)).insert(box(unnamed_shift, 0.0, unnamed_shift + 0.3, 0.27))
     return result
 
 
@@ -59,7 +62,10 @@ def main():
     layout().write(str(out / "base.gds"))
     layout(m1_shift=0.036).write(str(out / "m1_moved.gds"))
     layout(m2_shift=0.036).write(str(out / "m2_moved.gds"))
-    print(f"wrote base.gds, m1_moved.gds and m2_moved.gds in {out}")
+    layout(unnamed_shift=0.0).write(str(out / "unnamed_base.gds"))
+    layout(unnamed_shift=0.0).write(str(out / "unnamed_same.gds"))
+    layout(unnamed_shift=0.3).write(str(out / "unnamed_moved.gds"))
+    print(f"wrote base.gds, m1_moved.gds, m2_moved.gds and the unnamed_*.gds in {out}")
 
 
 if __name__ == "__main__":
