@@ -458,5 +458,11 @@ Not done
   was the same in both, and all 19 layers through M1 were identical.
 * Sign-off's timing, power, DRC, LVS and other checks have not run on the
   changed layouts, and the whole respin sign-off has not run.
-* All figures come from trial layouts of the base. The change has still to
-  run on the base flow's own final layouts.
+* All figures above come from trial layouts of the base. On the base flow's
+  own final slice (run tsf_slice_route_14, commit 3f0d711) the slice's script
+  stopped as not clean: the nearest AO21 spares it could use stood 66 and
+  100 um from their inputs, 76 nets were rerouted (longest 121.5 um), the
+  router added 11 V1 vias and removed 10, and setup fell to -12.1 ps. The
+  choice of spares (by distance only, with the 59 nm rule passing over most
+  AO21 spares) and the routing of the changed nets have to be reworked on
+  the final layouts.
