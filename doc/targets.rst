@@ -47,20 +47,21 @@ The SLVT share counts the kit's logic cells by the suffix of their master
 The IR budget gives each partition 1% and the top 2%, and the worst path from a
 bump to a partition's cell is the top's drop plus the worse partition's. The
 script adds up the ``ir_drop_pct`` figures of the three levels' reports in
-``build/signoff/<level>/report.json``. It also checks that every level's
-sign-off configuration takes the SRAM powers of the specification (2.0 mW per
+``build/signoff/<level>/report.json``, sign-off's own static drop at every
+level, the top included. It also checks that each partition's sign-off
+configuration takes the SRAM powers of the specification (2.0 mW per
 ``fakeram_256x128``, 1.8 mW per ``fakeram7_64x256`` and 0.6 mW per
-``fakeram7_256x32``), so that each drop was computed at that power.
+``fakeram7_256x32``), so that each drop was computed at that power; the top
+names none, since it takes each hardened partition at its own run's power.
 
-Sign-off's own ir check cannot run at the top (``signoff/pending``), so the
-top's drop comes from ``top_drop.py``. It runs the grid analysis of the layout
-tool on the routed top, fed at the bump points of ``flow/tsf_top.bumps``, with
-each partition drawing the power of its own whole sign-off run and the top's
-cells their power at the timer's default activity, at the typical corner
-(0.7 V), for VDD and VSS. M8 and M9 take the extraction rules' resistance. The
-top's figure is the worse of the two nets, and the IR budget takes it in place
-of the top's report. It is an estimate of the same kind as sign-off's, and not
-sign-off's own figure.
+``top_drop.py`` stays as a cross-check of the top's figure. It runs the grid
+analysis of the layout tool on the routed top, fed at the bump points of
+``flow/tsf_top.bumps``, with each partition drawing the power of its own whole
+sign-off run and the top's cells their power at the timer's default activity,
+at the typical corner (0.7 V), for VDD and VSS. M8 and M9 take the extraction
+rules' resistance, far under sign-off's, and the partition's current spreads
+over its pins, so it reads lower than sign-off. The IR budget takes its figure
+only where the top's report has no ir check.
 
 Idle power
 ----------
@@ -166,79 +167,87 @@ Measured figures
 ----------------
 
 Every figure below was measured by the make target in its row, on the input
-whose sha256 begins as shown, at commit ``7d1b694`` or later with the same
-inputs. The layouts are those of runs ``tsf_slice_route_8``,
-``tsf_fabric_route_11`` and ``tsf_top_route_15``, and the power runs used the
-routed netlists ``tsf_slice.v`` (2de4d946), ``tsf_fabric.v`` (e74a202c) and
-``tsf_top.v`` (88c94d7e).
+whose sha256 begins as shown, in a checkout built from an empty build folder:
+the partitions at commit ``3f0d711`` (runs ``tsf_slice_route_14`` and
+``tsf_fabric_route_16``) and the top at commit ``70cc1f1`` (run
+``tsf_top_route_21``), whose only change was the top's routed-layout hold
+margin. The power runs used the final netlists and their parasitics.
 
 =================  ==========  ======  =================  ========  ==========================================
 Target             Level       Stage   Figure             Verdict   Run (input)
 =================  ==========  ======  =================  ========  ==========================================
-Utilization        tsf_slice   placed  48.7%              pass      ``target-utilization-tsf_slice``
-                                                                    (``4_placed.def`` ad8f1380)
-Utilization        tsf_slice   routed  53.5%              pass      same, ``TARGETS_STAGE=routed``
-                                                                    (``final/tsf_slice.def`` a57c4d9c)
-Utilization        tsf_fabric  placed  42.8%              pass      ``target-utilization-tsf_fabric``
-                                                                    (``4_placed.def`` 4922af0d)
-Utilization        tsf_fabric  routed  46.7%              pass      same, ``TARGETS_STAGE=routed``
-                                                                    (``final/tsf_fabric.def`` 4f3cfe18)
+Utilization        tsf_slice   placed  48.1%              pass      ``target-utilization-tsf_slice``
+                                                                    (``4_placed.def`` d430df1a)
+Utilization        tsf_slice   routed  53.1%              pass      same, ``TARGETS_STAGE=routed``
+                                                                    (``final/tsf_slice.def`` 962799da)
+Utilization        tsf_fabric  placed  41.4%              pass      ``target-utilization-tsf_fabric``
+                                                                    (``4_placed.def`` 008a28c0)
+Utilization        tsf_fabric  routed  46.4%              pass      same, ``TARGETS_STAGE=routed``
+                                                                    (``final/tsf_fabric.def`` 8987630c)
 Channels           tsf_top     placed  widest 10.848 um   pass      ``target-channels``
-                                                                    (``4_placed.def`` 4cdfafe5)
+                                                                    (``4_placed.def`` 7e92af2b)
 Channels           tsf_top     routed  widest 10.848 um   pass      same, ``TARGETS_STAGE=routed``
-                                                                    (``final/tsf_top.def`` ff988b85)
+                                                                    (``final/tsf_top.def`` 75ad402e)
 SLVT share         tsf_slice   synth   0.01%              pass      ``target-slvt-tsf_slice`` (8ef43815)
-SLVT share         tsf_slice   placed  8.86%              pass      same (ad8f1380)
-SLVT share         tsf_slice   routed  4.07%              pass      same, routed (a57c4d9c)
+SLVT share         tsf_slice   placed  10.32%             pass      same (d430df1a)
+SLVT share         tsf_slice   routed  4.78%              pass      same, routed (962799da)
 SLVT share         tsf_fabric  synth   0.00%              pass      ``target-slvt-tsf_fabric`` (7a48c053)
-SLVT share         tsf_fabric  placed  15.30%             pass      same (4922af0d)
-SLVT share         tsf_fabric  routed  2.12%              pass      same, routed (4f3cfe18)
+SLVT share         tsf_fabric  placed  2.81%              pass      same (008a28c0)
+SLVT share         tsf_fabric  routed  3.13%              pass      same, routed (8987630c)
 SLVT share         tsf_top     synth   0.00%              pass      ``target-slvt-tsf_top`` (814e95f7)
-SLVT share         tsf_top     placed  0.00%              pass      same (4cdfafe5)
-SLVT share         tsf_top     routed  1.96%              pass      same, routed (ff988b85)
+SLVT share         tsf_top     placed  0.00%              pass      same (7e92af2b)
+SLVT share         tsf_top     routed  0.97%              pass      same, routed (75ad402e)
+Spare groups       tsf_slice   placed  2.51%, 16.63 um    pass      ``target-spares-tsf_slice`` (d430df1a)
+Spare groups       tsf_slice   routed  2.28%, 16.63 um    pass      same, routed (962799da)
+Spare groups       tsf_fabric  placed  2.60%, 16.79 um    pass      ``target-spares-tsf_fabric`` (008a28c0)
+Spare groups       tsf_fabric  routed  2.32%, 16.79 um    pass      same, routed (8987630c)
+Spare groups       tsf_top     placed  12.61%, 16.47 um   pass      ``target-spares-tsf_top`` (7e92af2b)
+Spare groups       tsf_top     routed  10.69%, 16.47 um   pass      same, routed (75ad402e)
 IR drop            tsf_slice   routed  0.678%             pass      ``target-ir-budget``
-                                                                    (``report.json`` bcfcd20c)
-IR drop            tsf_fabric  routed  0.327%             pass      same (``report.json`` 38398db4)
-IR drop, own grid  tsf_top     routed  1.070% (VDD),      pass      ``target-top-drop`` (``tsf_top.odb``
-analysis                               0.940% (VSS)                 7dbd3aa3)
-IR drop, path      all         routed  1.748%             pass      ``target-ir-budget`` (``top_drop.json``
-                                                                    278aa9cc)
-Idle power         tsf_slice   routed  8.00%              pass      ``target-idle-power-tsf_slice``
-Idle power         tsf_fabric  routed  11.85%             pass      ``target-idle-power-tsf_fabric``
-Idle power         block       routed  9.03%              pass      ``target-idle-power-tsf_top``
+                                                                    (``report.json`` 994377df)
+IR drop            tsf_fabric  routed  0.319%             pass      same (``report.json`` dda80e34)
+IR drop            tsf_top     routed  1.441% (VSS),      pass      same (``report.json`` 89939645)
+                                       1.188% (VDD)
+IR drop, own grid  tsf_top     routed  0.780% (VDD),      pass      ``target-top-drop`` (``tsf_top.odb``
+analysis                               0.570% (VSS)                 f681c008), cross-check only
+IR drop, path      all         routed  2.119%             pass      ``target-ir-budget``
+Idle power         tsf_slice   routed  10.10%             pass      ``target-idle-power-tsf_slice``
+Idle power         tsf_fabric  routed  12.19%             pass      ``target-idle-power-tsf_fabric``
+Idle power         block       routed  10.77%             pass      ``target-idle-power-tsf_top``
 =================  ==========  ======  =================  ========  ==========================================
 
-The top's grid analysis takes the partitions at their whole runs' power
-(55.5 mW a slice, 33.2 mW for the fabric) and the top's cells at about
-1.5 mW, 257.0 mW in all. The worst path from a bump to a cell is the top's
-1.070% plus the slice's 0.678%. The top's drop rose from 0.91% on
-``tsf_top_route_11`` after the channel straps over the bus pins came out.
-
-The earlier routed fabric (``tsf_fabric_route_9``) read 40.5%, a miss, and
-the IR budget could not run then without the top's drop (run record
-``runs/second_pass.rst``).
+Spare groups give the share of the level's cell area and the worst reach.
+The worst path from a bump to a cell is the top's 1.441% plus the slice's
+0.678%. The top's drop came down from 2.00% (VDD) and 2.11% (VSS) on
+``tsf_top_route_15`` with the M7 pairs on the fabric's centre line and wider
+M8 and M9 straps (run record ``runs/third_pass.rst``).
 
 Idle power in detail
 ~~~~~~~~~~~~~~~~~~~~
 
-These are the figures of the three idle power targets above, on the routed
-netlists (``POWER_NETLIST_<level>`` set to ``build/<level>/final/<level>.v``,
-as ``make signoff`` does). The windows were 1510.6 to 3952.0 ns in the idle
-run and 77682.5 to 79635.6 ns in the workload run. Both runs passed the bench
-on the netlists, and the workload run measured 1073.74 Gb/s. Every pin of
-every level had activity from the dumps.
+These are the figures of the three idle power targets above, on the final
+netlists of every level with the extraction of their final layouts (at the
+top, the partitions' under their instances), at the typical corner of
+sign-off's power check (0.70 V, 25 C), with the clocks propagated. The
+windows were 1510.6 to 3952.0 ns in the idle run and 77682.5 to 79635.6 ns in
+the workload run. Both runs passed the bench on the netlists, and the
+workload run measured 1073.74 Gb/s. Every pin of every level had activity
+from the dumps, and every driver with a load had parasitics.
 
 ==========  =========  =========  ======  ================  ==================
 Instance    Idle (mW)  Load (mW)  Ratio   Idle, clock (mW)  Idle, leakage (mW)
 ==========  =========  =========  ======  ================  ==================
-u_slice0    1.316      16.439     8.00%   0.687             0.056
-u_fabric    1.488      12.564     11.85%  0.736             0.020
-block       7.119      78.829     9.03%   3.788             0.247
+u_slice0    2.167      21.459     10.10%  1.185             0.071
+u_fabric    2.005      16.442     12.19%  1.113             0.026
+block       11.170     103.751    10.77%  6.254             0.316
 ==========  =========  =========  ======  ================  ==================
 
-The other three slices are within 0.04 mW of ``u_slice0`` under load and
+The other three slices are within 0.06 mW of ``u_slice0`` under load and
 equal to it when idle. About half of the idle power is clock power, drawn by
-the clock trees and by the registers that no gate stops. On the synthesized
+the clock trees and by the registers that no gate stops. The spare flops
+(236 on ``clk`` in a slice, 86 in the fabric) sit on the ungated clock, so the idle
+ratio rose from 7.18%, 10.59% and 8.08% on the layouts of the previous pass
+(commit 7d1b694, same method) to the figures above. On the synthesized
 netlists, with no tree, the ratios were 6.57%, 10.14% and 7.80%. The top's
 own logic (timebase, ring node, resets) draws the same power with and without
 traffic, which is why the top's target takes the whole block.
@@ -246,10 +255,11 @@ traffic, which is why the top's target takes the whole block.
 What was not measured
 ~~~~~~~~~~~~~~~~~~~~~
 
-* The idle figures above with extracted wires. They were taken on the routed
-  netlists with pin loads only and ideal clocks, before the power sessions
-  read the final layouts' parasitics.
+* Idle power with sign-off's own extraction: the target reads the flow's
+  extraction of each final layout. On the fabric of the previous pass,
+  sign-off's file (about 7% less net capacitance) read 10.68% against
+  10.59%.
+* Glitch power: the activity dumps have no cell delays, as in sign-off's
+  power check.
 * Power at any corner other than typical, at which leakage is far lower than
   at the slow corner.
-* Sign-off's own IR drop at the top, which stops on the memories' powers. The
-  top's own grid analysis stands in for it.
