@@ -379,9 +379,11 @@ integration notes.
      - A table of the top's states with their codes, the top change's gate
        form net by net (11 gates), the spare sets as the specification gives
        them, and the flag's budget set to the layout change's 9 gates.
-     - Layout change of the slice (9 gates). The top's layout change is
-       written to the same 11-gate form, and its results are not recorded
-       yet.
+     - Layout change of the slice. On the base's final layouts both
+       changes were rebuilt without the AO21 spares, whose input vias
+       could not take two nets nearby: the flag now uses 11 gates and the
+       switchover 12, each under the limit of 30, and the respin document
+       (section Gate budget) gives both forms.
    * - S8
      - low
      - The interface said each new-page pointer "must" be written before the

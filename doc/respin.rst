@@ -353,15 +353,20 @@ Net                         Gate   Inputs                                      V
                                    ``switch_state[2]``                         ``DRAIN``
 ``respin_notice_open``      AO22   A1 and A2 ``respin_period_254``, B1 and     period_254 | past_armed
                                    B2 ``respin_past_armed``
-``respin_notice_boundary``  AO22   A1 ``boundary``, A2                         boundary & (period_254 |
-                                   ``respin_notice_open``, B tied              past_armed)
+``respin_notice_gate_n``    NAND2  ``boundary``, ``respin_notice_open``        complement of their AND
+``respin_notice_boundary``  INV    ``respin_notice_gate_n``                    boundary & (period_254 |
+                                                                               past_armed)
 ==========================  =====  ==========================================  ==============================
 
-That is eleven gates (5 NOR2, 3 NAND2, 1 INV, 2 AO22). One AO22 could
-take ``boundary`` on an A and a B pin and save a gate, but the second AO22,
-used as an AND gate with its B pins left on the tie net, gives the boundary
-net a single new load. ``respin_notice_boundary`` replaces ``boundary`` at the
-state machine's next-state logic only. In ``IDLE`` and ``ARMED`` it is the
+That is twelve gates (5 NOR2, 4 NAND2, 2 INV, 1 AO22). The qualifier
+``respin_notice_open`` is settled a cycle ahead of the boundary, so it takes
+the AO22 as an OR gate wherever one is free. The boundary is the latest
+arrival into the state machine and passes a NAND2 and an inverter placed near
+the state machine. On the base's final top, the nearest AO22 that could serve
+as the AND gate stood 39 um away, and its wire left 1.8 ps of setup slack,
+where the NAND2 and inverter leave 57.6 ps (the layout change's own timing
+report). ``respin_notice_boundary`` replaces ``boundary`` at the state
+machine's next-state logic only. In ``IDLE`` and ``ARMED`` it is the
 boundary at the end of ``PERIOD`` 254, and in ``NOTICE`` and ``FLIPPED`` it is
 every boundary, as before. The period counter, ``tb_*`` and the frame check
 keep the plain boundary, and the page register, which toggles in ``NOTICE``
@@ -375,14 +380,19 @@ Function                                                Cells                   
 ``STATUS`` write with data bit 15 (local target,        3 NOR2, 2 NAND2, 1 INV     6
 ``target_q`` equal to ``TARGET_LOCAL``, write,
 address bit 0, data bit 15)
-Hold unless cleared, set by the empty-replay event,     2 AO21, 1 NAND2            3
+Hold unless cleared, set by the empty-replay event,     3 NOR2, 2 INV              5
 low in the core reset
 Flag register                                           kept ``STATUS`` flop, its  0
                                                         D input moved off the tie
                                                         cell
 ``STATUS`` bit 15 read path                             existing                   0
-Total                                                                              9
+Total                                                                              11
 ======================================================  =========================  =====
+
+The hold and set terms use two-input NOR gates and inverters alone. Most AO21
+spares have the vias of two inputs side by side on one M2 track, so they
+cannot take two different nets, and on the base's final slice the nearest
+usable ones stood 66 and 100 um from their inputs.
 
 The gate-level form, net by net, stands in ``eco/README.rst`` (section Layout
 change), and the layout change builds exactly that. The decode reads both bits

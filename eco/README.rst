@@ -139,10 +139,10 @@ Layout change
 
 Each change is a script on its level's routed database, a session of the
 router that ``eco/eco.mk`` runs. ``eco/eco_slice.tcl`` adds the missed-replay
-flag to the slice. It builds the flop's new next state from nine spare gates
+flag to the slice. It builds the flop's new next state from eleven spare gates
 and reuses the kept ``STATUS`` bit 15 flop in place. ``eco/eco_top.tcl`` makes
 the top's switchover wait for a frame boundary. It builds a qualified period
-boundary from eleven spare gates and hands it to the switchover state
+boundary from twelve spare gates and hands it to the switchover state
 machine. Neither moves a cell or a shape through M1, and neither needs a
 spare flop.
 
@@ -163,16 +163,20 @@ Net                      Gate   Inputs                                          
 ``respin_data_clear_n``  NAND2  ``target_q[1]``, ``respin_data_bit15``            complement of
                                                                                   !target_q[1] & cfg_wdata[15]
 ``respin_status_clear``  NOR2   ``respin_status_hit_n``, ``respin_data_clear_n``  status_clear
-``respin_flag_hold_n``   AO21   A1 and A2 ``respin_status_clear``, B the flag     !flag | status_clear
-``respin_flag_next``     NAND2  ``respin_flag_hold_n``, ``empty_event``           empty_event |
-                                                                                  (flag & !status_clear)
-``respin_flag_d``        AO21   A1 ``rst``, A2 ``respin_flag_next``, B tied       !rst & respin_flag_next
+``respin_flag_hold``     NOR2   the flag, ``respin_status_clear``                 flag & !status_clear
+``respin_empty_event``   INV    ``empty_event``                                   empty_event
+``respin_flag_next_n``   NOR2   ``respin_empty_event``, ``respin_flag_hold``      !(empty_event | flag_hold)
+``respin_reset``         INV    ``rst``                                           rst
+``respin_flag_d``        NOR2   ``respin_reset``, ``respin_flag_next_n``          !rst & (empty_event |
+                                                                                  (flag & !status_clear))
 =======================  =====  ================================================  ============================
 
-The respin document's budget counts eight gates for the flag. We use nine,
-because the decode also reads ``target_q[1]`` and so gives exactly the RTL's
-``status_clear`` (``target_q`` equal to ``TARGET_LOCAL``). The last AO21
-keeps its B input on the tie net and works as an AND gate.
+The decode reads both bits of ``target_q`` and so gives exactly the RTL's
+``status_clear`` (``target_q`` equal to ``TARGET_LOCAL``). An earlier form
+built the hold and the reset term from two AO21 spares (nine gates). On the
+base's final slice the nearest AO21 spares that could take two different
+nets stood 66 and 100 um from their inputs (see below), so the change now
+uses NAND2, NOR2 and INV spares alone, of which every group holds two.
 
 Each gate takes the nearest free spare of its type, measured from the
 drivers of its inputs (and, for the last gate, the flag flop). A spare is
@@ -211,17 +215,19 @@ Net                         Gate   Inputs                                       
                                                                                        switch_state[2]
 ``respin_notice_open``      AO22   A1 and A2 ``respin_period_254``,                    period == 254 | past ARMED
                                    B1 and B2 ``respin_past_armed``
-``respin_notice_boundary``  AO22   A1 the boundary, A2 ``respin_notice_open``,         notice_boundary
-                                   B1 and B2 tied
+``respin_notice_gate_n``    NAND2  the boundary, ``respin_notice_open``                complement of their AND
+``respin_notice_boundary``  INV    ``respin_notice_gate_n``                            notice_boundary
 ==========================  =====  ==================================================  ===========================
 
-The respin document's budget counts eleven gates, and the change uses eleven,
-though not the budget's mix. Every AO21 spare at the top has the vias of A2
+The change uses twelve gates. Every AO21 spare at the top has the vias of A2
 and B 54 nm apart on one M2 track, so none can take two different nets there
 (see below). The AO22 spares have their A pins on one track and their B pins
-on the next, so paired inputs make one an OR gate, and B1 and B2 left on the
-tie net an AND gate. The late boundary then passes a single gate. A first
-try with two NAND2 gates on that path left the top's setup WNS at -40.8 ps.
+on the next, so paired inputs make one an OR gate, which serves the
+qualifier, settled a cycle ahead of the boundary. The boundary passes a NAND2
+and an inverter, both measured from the boundary's driver and the state
+machine's pins alone. On the final base top an AO22 used as the AND gate
+stood 39 um from the state machine and left 1.8 ps of setup slack, and the
+NAND2 and inverter, 11 and 12 um from it, leave 57.6 ps.
 
 The script finds the boundary by its function and does not rely on a net
 name. It evaluates every net of the fan-in of the three ``switch_state``
@@ -276,6 +282,15 @@ The script keeps every pin's via where it is:
   Before detailed routing the script covers the M1 shapes of every pin of
   the touched nets with V1 blockages that leave a 54 nm opening at the pin's
   old via, and it removes them afterwards.
+* The router also reroutes nets beside the change, and on the final base
+  slice it moved 13 of their pin vias (11 removed, 13 added, among them two
+  new vias on scan-enable pins that the base reaches on M2). The blockages
+  therefore cover every signal and clock pin of every cell within 10 um of
+  the span of the touched nets' cells too, with an opening at each via of
+  the pin's net that lands on it, and none on a pin that its net reaches on
+  M2 (``eco/hold_m1.tcl``). On the final slice that holds 43,831 pins with
+  128,624 blockages, and the change's detailed route still takes a few
+  seconds.
 * Two vias of one tie net that stand less than 59 nm apart on one M2 track
   are joined by the tie net's wire. Once one of them moves to another net,
   their M2 landings face each other closer than the end-of-line space, and no

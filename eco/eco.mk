@@ -25,29 +25,42 @@ eco_pnr = mkdir -p $(ECO_BUILD)/$(1)/logs && cd $(PROJECT_DIR) && \
 	$(PNR) -exit -no_splash -log $(ECO_BUILD)/$(1)/logs/$(2).log $(PROJECT_DIR)/eco/$(2).tcl
 
 # Slice: the missed-replay flag
-$(ECO_BUILD)/tsf_slice/eco.json: $(ECO_START_tsf_slice) $(PROJECT_DIR)/eco/eco_slice.tcl $(FLOW_DIR)/common.tcl \
+$(ECO_BUILD)/tsf_slice/eco.json: $(ECO_START_tsf_slice) $(PROJECT_DIR)/eco/eco_slice.tcl $(PROJECT_DIR)/eco/hold_m1.tcl $(FLOW_DIR)/common.tcl \
 		$(FLOW_DIR)/tsf_slice.cfg $(SDC_tsf_slice) $(SDC_SHARED)
 	@rm -f $@
 	$(call eco_pnr,tsf_slice,eco_slice)
 	@cat $(ECO_BUILD)/tsf_slice/eco_report.txt
 
+# Views of the changed slice, written as the base's are (flow/views.tcl, one
+# corner a session) from its changed database and parasitics
+eco_views_pnr = mkdir -p $(ECO_BUILD)/tsf_slice/logs && cd $(PROJECT_DIR) && \
+	LEVEL=tsf_slice BUILD_DIR=$(ECO_BUILD)/tsf_slice FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_THREADS=$(FLOW_THREADS) SETTINGS=$(FLOW_DIR)/tsf_slice.cfg SDC=$(SDC_tsf_slice) VIEW_CORNER=$(1) \
+	$(PNR) -exit -no_splash -log $(ECO_BUILD)/tsf_slice/logs/views_$(1).log $(FLOW_DIR)/views.tcl
+
+$(ECO_BUILD)/tsf_slice/views/views.done: $(ECO_BUILD)/tsf_slice/eco.json $(FLOW_DIR)/views.tcl
+	@rm -f $@
+	mkdir -p $(ECO_BUILD)/tsf_slice/final
+	ln -sfn ../tsf_slice.odb $(ECO_BUILD)/tsf_slice/final/tsf_slice.odb
+	ln -sfn ../tsf_slice.spef $(ECO_BUILD)/tsf_slice/final/tsf_slice.spef
+	$(call eco_views_pnr,slow)
+	$(call eco_views_pnr,fast)
+	$(call eco_views_pnr,typical)
+	touch $@
+
 # Top: the switchover on a frame boundary
-# The top's stages read the partitions' views from beside the level's folder.
-# The slice's change leaves its ports and their timing arcs as they were, so
-# the base's views stand for it.
+# The top's stages read the partitions' views from beside the level's folder:
+# the changed slice's own, and the base's fabric.
 ECO_PARTITIONS := tsf_slice tsf_fabric
 ECO_VIEW_LEFS = $(foreach block,$(ECO_PARTITIONS),$(ECO_BUILD)/$(block)/views/$(block).lef)
 
-define eco_views
-$(ECO_BUILD)/$(1)/views/views.done: $(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(ECO_VIEWS)/$(1)/views/$(1)$(view))
-	@rm -f $$@
-	mkdir -p $$(@D)
-	cp $$^ $$(@D)/
-	touch $$@
-endef
-$(foreach block,$(ECO_PARTITIONS),$(eval $(call eco_views,$(block))))
+$(ECO_BUILD)/tsf_fabric/views/views.done: $(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(ECO_VIEWS)/tsf_fabric/views/tsf_fabric$(view))
+	@rm -f $@
+	mkdir -p $(@D)
+	cp $^ $(@D)/
+	touch $@
 
-$(ECO_BUILD)/tsf_top/eco.json: $(ECO_START_tsf_top) $(PROJECT_DIR)/eco/eco_top.tcl $(FLOW_DIR)/common.tcl \
+$(ECO_BUILD)/tsf_top/eco.json: $(ECO_START_tsf_top) $(PROJECT_DIR)/eco/eco_top.tcl $(PROJECT_DIR)/eco/hold_m1.tcl $(FLOW_DIR)/common.tcl \
 		$(FLOW_DIR)/tsf_top.cfg $(SDC_tsf_top) $(SDC_SHARED) \
 		$(foreach block,$(ECO_PARTITIONS),$(ECO_BUILD)/$(block)/views/views.done)
 	@rm -f $@
@@ -109,3 +122,32 @@ eco: eco-xor-tsf_slice eco-xor-tsf_top
 
 # Equivalence of the changed netlists with the patched RTL
 include $(PROJECT_DIR)/tools/respin_equiv.mk
+
+# Sign-off of the respin: the layout changes with their XOR and proofs, then a
+# whole run of each changed level (the slice first, since the top's levels
+# check reads its verdict), and flat timing of the changed chip. The fabric is
+# the base's, signed off with the base.
+RESPIN_SIGNOFF_VECTORS = $(foreach run,$(RESPIN_CASES),$(RESPIN_VECTORS)/$(run)_control.hex)
+
+.PHONY: respin-signoff
+respin-signoff: $(RESPIN_SIGNOFF_VECTORS)
+	$(MAKE) eco-xor-tsf_slice eco-xor-tsf_top eco-xor-bad eco-gate-limit-bad respin-equiv
+	signoff run signoff/respin/tsf_slice.toml
+	signoff run signoff/respin/tsf_top.toml
+	$(MAKE) check-flat-timing-respin
+
+# Bad input of the gate count: the slice's change, which takes 11 gates, must
+# stop before any rewiring when the limit is lowered to 11.
+.PHONY: eco-gate-limit-bad
+eco-gate-limit-bad: $(ECO_START_tsf_slice)
+	@rm -rf $(ECO_BUILD)/gate_limit_bad
+	@mkdir -p $(ECO_BUILD)/gate_limit_bad/logs
+	@cd $(PROJECT_DIR) && LEVEL=tsf_slice BUILD_DIR=$(ECO_BUILD)/gate_limit_bad FLOW_DIR=$(FLOW_DIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) SETTINGS=$(FLOW_DIR)/tsf_slice.cfg \
+	  SDC=$(SDC_tsf_slice) ECO_START=$(ECO_START_tsf_slice) ECO_GATE_LIMIT=11 \
+	  $(PNR) -exit -no_splash -log $(ECO_BUILD)/gate_limit_bad/logs/eco_slice.log $(PROJECT_DIR)/eco/eco_slice.tcl \
+	  > /dev/null 2>&1; \
+	if grep -q "takes 11 gates, the limit is under 11" $(ECO_BUILD)/gate_limit_bad/logs/eco_slice.log \
+	    && [ ! -f $(ECO_BUILD)/gate_limit_bad/tsf_slice.odb ]; then \
+	  echo "bad input: 11 gates against a limit under 11 stop the change, as they must"; \
+	else echo "bad input: the lowered gate limit did not stop the change"; exit 1; fi

@@ -20,12 +20,14 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 # The flag register stays the kept STATUS bit 15 flop. Registers give QN alone,
 # so every register input below is its QN net, and the flop's next state
 #   !rst && (empty_event || (flag && !status_clear))
-# is built as:
+# is built from two-input NAND and NOR gates and inverters alone:
 #   status_clear = local_pending & target_q == LOCAL & cfg_write & cfg_addr[0] & cfg_wdata[15]
-#   flag_hold_n  = !flag | status_clear
-#   flag_next    = !flag_hold_n | empty_event
-#   flag_d       = !rst & flag_next
-# An AO21 with B left on its tie net serves as an AND gate.
+#   flag_hold    = flag & !status_clear
+#   flag_next_n  = !(empty_event | flag_hold)
+#   flag_d       = !(rst | flag_next_n)
+# The AND-OR spares are left out: most of them have the vias of two inputs
+# side by side on one M2 track, so few can take two different nets, and the
+# nearest usable ones stand tens of microns away.
 set change missed_replay_flag
 set flag_register u_registers.u_spare_bit.spare_flop
 set gates {
@@ -35,12 +37,14 @@ set gates {
   respin_data_bit15     inv  {A reg:u_registers.cfg_wdata[15]}
   respin_data_clear_n   nand {A reg:u_registers.target_q[1]    B respin_data_bit15}
   respin_status_clear   nor  {A respin_status_hit_n            B respin_data_clear_n}
-  respin_flag_hold_n    ao21 {A1 respin_status_clear  A2 respin_status_clear  B reg:u_registers.u_spare_bit.spare_flop}
-  respin_flag_next      nand {A respin_flag_hold_n             B reg:u_egress.empty_event}
-  respin_flag_d         ao21 {A1 reg:rst                       A2 respin_flag_next}
+  respin_flag_hold      nor  {A reg:u_registers.u_spare_bit.spare_flop  B respin_status_clear}
+  respin_empty_event    inv  {A reg:u_egress.empty_event}
+  respin_flag_next_n    nor  {A respin_empty_event             B respin_flag_hold}
+  respin_reset          inv  {A reg:rst}
+  respin_flag_d         nor  {A respin_reset                   B respin_flag_next_n}
 }
-set gate_limit 30
-set spare_masters {nand NAND2x1_ASAP7_75t_R nor NOR2x1_ASAP7_75t_R inv INVx1_ASAP7_75t_R ao21 AO21x1_ASAP7_75t_R}
+set gate_limit [expr {[info exists ::env(ECO_GATE_LIMIT)] ? $::env(ECO_GATE_LIMIT) : 30}]
+set spare_masters {nand NAND2x1_ASAP7_75t_R nor NOR2x1_ASAP7_75t_R inv INVx1_ASAP7_75t_R}
 
 proc um {value} {
   return [expr {double($value) / $::dbu}]
@@ -366,14 +370,9 @@ foreach {name role pins} $gates {
   }
 }
 dict set touched [[$flag_d getNet] getName] [$flag_d getNet]
-set windows {}
-dict for {name net} $touched {
-  foreach iterm [$net getITerms] {
-    if {![pin_on_m2 $iterm]} {
-      lappend windows [list $iterm [pin_via $iterm]]
-    }
-  }
-}
+
+source [file join [file dirname [info script]] hold_m1.tcl]
+set windows [hold_windows $touched 10]
 
 # Rewiring
 # Each spare input keeps the via that its tie net reached it by, and so does
@@ -501,26 +500,10 @@ dict for {name points} $seeds {
 
 global_route -end_incremental
 
-# The router places a pin's via where it likes, and M1 must not change. A V1
-# blockage over every pin of the touched nets leaves it one opening, at the
-# pin's old via, for the routing of this change alone.
-set window 27
-set blockages {}
-foreach entry $windows {
-  lassign $entry iterm point
-  lassign $point x y
-  set open [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
-  foreach geometry [$iterm getGeometries] {
-    lassign $geometry layer box
-    if {$layer ne $m1} {
-      continue
-    }
-    foreach rect [subtract_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $open] {
-      lappend blockages [odb::dbObstruction_create $block [$tech findLayer V1] {*}$rect]
-    }
-  }
-}
-puts "eco: [llength $windows] pin vias held by [llength $blockages] V1 blockages"
+# The router places a pin's via where it likes, and M1 must not change. V1
+# blockages over the held pins leave each one an opening at its old via, for
+# the routing of this change alone (eco/hold_m1.tcl).
+set blockages [hold_blockages $windows]
 
 file delete -force $build/eco_drc.rpt
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -output_drc $build/eco_drc.rpt

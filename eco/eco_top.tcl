@@ -28,10 +28,13 @@ set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
 # (IDLE 0, ARMED 1, NOTICE 2, FLIPPED 3, DRAIN 4). Registers give QN alone, so
 # every register input below is the complement of the register.
 #
-# Each AO22 has its A pins on one M2 track and its B pins on the next. Paired
-# inputs make it an OR gate, and B1 and B2 left on the tie net an AND gate, so
-# the boundary passes a single gate. An AO21 cannot serve, since the vias of A2
-# and B sit 54 nm apart on one track (see line_end_conflict).
+# Each AO22 has its A pins on one M2 track and its B pins on the next, so
+# paired inputs make it an OR gate (the qualifier, which is not time-critical).
+# An AO21 cannot serve, since the vias of A2 and B sit 54 nm apart on one
+# track (see line_end_conflict). The boundary itself takes a NAND2 and an
+# inverter: on the final base top, the nearest AO22 that could serve as the
+# AND gate stood 39 um from the state machine, and its wire left 1.8 ps of
+# setup slack.
 set change frame_boundary_switchover
 set gates {
   respin_period_76        nor  {A reg:u_timebase.period[7]   B reg:u_timebase.period[6]}
@@ -44,9 +47,12 @@ set gates {
   respin_period_254       nor  {A respin_period_high_n       B respin_period_low_n}
   respin_past_armed       nand {A reg:u_timebase.switch_state[1]  B reg:u_timebase.switch_state[2]}
   respin_notice_open      mux  {A1 respin_period_254  A2 respin_period_254  B1 respin_past_armed  B2 respin_past_armed}
-  respin_notice_boundary  mux  {A1 boundary  A2 respin_notice_open}
+  respin_notice_gate_n    nand {A boundary                   B respin_notice_open}
+  respin_notice_boundary  inv  {A respin_notice_gate_n}
 }
-set gate_limit 30
+# Gates on the boundary's own path, the latest arrival into the state machine
+set boundary_path {respin_notice_gate_n respin_notice_boundary}
+set gate_limit [expr {[info exists ::env(ECO_GATE_LIMIT)] ? $::env(ECO_GATE_LIMIT) : 30}]
 set spare_masters {nand NAND2x1_ASAP7_75t_R nor NOR2x1_ASAP7_75t_R inv INVx1_ASAP7_75t_R mux AO22x1_ASAP7_75t_R}
 
 # Registers whose next state the qualified boundary feeds
@@ -575,9 +581,13 @@ if {$conflict ne ""} {
 set used [dict create]
 set location [dict create]
 set placement [dict create]
+# The gates on the boundary's path are measured from the boundary's driver
+# and the state machine's pins alone: the other input changes only with the
+# period and the state, a cycle ahead, and can take the longer wire.
 foreach {name role pins} $gates {
   set points [lmap {pin source} $pins {source_point $source}]
-  if {$name eq $last_gate} {
+  if {$name in $boundary_path} {
+    set points [list [source_point boundary]]
     foreach iterm $readers {
       lappend points [centre [$iterm getInst]]
     }
@@ -634,14 +644,8 @@ foreach {name role pins} $gates {
     dict set touched [$net getName] $net
   }
 }
-set windows {}
-dict for {name net} $touched {
-  foreach iterm [$net getITerms] {
-    if {![pin_on_m2 $iterm]} {
-      lappend windows [list $iterm [pin_via $iterm]]
-    }
-  }
-}
+source [file join [file dirname [info script]] hold_m1.tcl]
+set windows [hold_windows $touched 10]
 
 # Rewiring
 # Each spare input keeps the via that its tie net reached it by, and so does
@@ -771,26 +775,10 @@ dict for {name points} $seeds {
 
 global_route -end_incremental
 
-# The router places a pin's via where it likes, and M1 must not change. A V1
-# blockage over every pin of the touched nets leaves it one opening, at the
-# pin's old via, for the routing of this change alone.
-set window 27
-set blockages {}
-foreach entry $windows {
-  lassign $entry iterm point
-  lassign $point x y
-  set open [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]
-  foreach geometry [$iterm getGeometries] {
-    lassign $geometry layer box
-    if {$layer ne $m1} {
-      continue
-    }
-    foreach rect [subtract_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $open] {
-      lappend blockages [odb::dbObstruction_create $block [$tech findLayer V1] {*}$rect]
-    }
-  }
-}
-puts "eco: [llength $windows] pin vias held by [llength $blockages] V1 blockages"
+# The router places a pin's via where it likes, and M1 must not change. V1
+# blockages over the held pins leave each one an opening at its old via, for
+# the routing of this change alone (eco/hold_m1.tcl).
+set blockages [hold_blockages $windows]
 
 file delete -force $build/eco_drc.rpt
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer -output_drc $build/eco_drc.rpt

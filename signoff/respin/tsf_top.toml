@@ -4,10 +4,12 @@ name = "tsf_top-respin"
 design = "signoff/respin/tsf_top.json"
 patience = 4
 
-# Folders of the base's final layouts and of the changed ones
+# Folders of the base's final layouts, of the changed ones and of the
+# partitions' sign-off runs
 [vars]
 base = "build"
 respin = "build/respin"
+reports = "build/signoff"
 
 [files]
 synth = "$respin/tsf_top/tsf_top.v"
@@ -45,16 +47,18 @@ sdc = ["constraints/tsf_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/tsf_top.shift.sdc"]
 
-# Hardened partitions: the changed slice's GDS, with the base's views, since its
-# ports and their timing arcs are unchanged, and the base's fabric
+# Hardened partitions: the changed slice, with views written from its changed
+# layout, and the base's fabric, each with its own whole sign-off run
 [[macro]]
 name = "tsf_slice"
-lef = "$base/tsf_slice/views/tsf_slice.lef"
+report = "$reports/tsf_slice-respin/report.json"
+lef = "$respin/tsf_slice/views/tsf_slice.lef"
 gds = "$respin/tsf_slice/tsf_slice.gds"
-lib = { slow = "$base/tsf_slice/views/tsf_slice_slow.lib", fast = "$base/tsf_slice/views/tsf_slice_fast.lib", typical = "$base/tsf_slice/views/tsf_slice_typical.lib" }
+lib = { slow = "$respin/tsf_slice/views/tsf_slice_slow.lib", fast = "$respin/tsf_slice/views/tsf_slice_fast.lib", typical = "$respin/tsf_slice/views/tsf_slice_typical.lib" }
 
 [[macro]]
 name = "tsf_fabric"
+report = "$reports/tsf_fabric/report.json"
 lef = "$base/tsf_fabric/views/tsf_fabric.lef"
 gds = "$base/tsf_fabric/final/tsf_fabric.gds"
 lib = { slow = "$base/tsf_fabric/views/tsf_fabric_slow.lib", fast = "$base/tsf_fabric/views/tsf_fabric_fast.lib", typical = "$base/tsf_fabric/views/tsf_fabric_typical.lib" }
