@@ -38,17 +38,22 @@ signoff-early: place
 	signoff run signoff/tsf_fabric.toml --early build/tsf_fabric/4_placed.def --out build/signoff/tsf_fabric.early
 	signoff run signoff/tsf_top.toml --early build/tsf_top/4_placed.def --out build/signoff/tsf_top.early
 
-# Whole sign-off: every level from its RTL to GDS, one sign-off run at a time
-# (partitions first, since the top's levels check reads their verdicts), then
-# the project's own checks of what sign-off does not measure
+# Whole sign-off: every level of the base from its RTL to GDS, one sign-off
+# run at a time with the release bars (partitions first, since the top's
+# levels check reads their verdicts), the project's own checks of what
+# sign-off does not measure, then the respin's layout change and sign-off on
+# the base's layouts, and the hand-off views of both revisions
+SIGNOFF_FLAGS ?= --release
 signoff: final
-	signoff run signoff/tsf_slice.toml
-	signoff run signoff/tsf_fabric.toml
-	signoff run signoff/tsf_top.toml
+	signoff run signoff/tsf_slice.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/tsf_fabric.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/tsf_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) -k check-reset-x RESET_X_ON="rtl netlist" $(FINAL_NETLISTS:%=RESET_X_NETLIST_%) \
 	  $(addprefix check-scan-shift-,$(SCAN_SHIFT_LEVELS))
 	$(MAKE) -j3 check-flat-timing
 	$(MAKE) -k targets TARGETS_STAGE=routed $(FINAL_NETLISTS:%=POWER_NETLIST_%)
+	$(MAKE) respin-signoff
+	$(MAKE) handoff
 
 # Each level's routed netlist, for the checks that simulate or time it
 FINAL_NETLISTS = $(foreach level,tsf_slice tsf_fabric tsf_top,$(level)=build/$(level)/final/$(level).v)

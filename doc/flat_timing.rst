@@ -70,7 +70,14 @@ Fabric to slice            registers of ``u_fabric``             input pins of t
 Slice to slice             registers of the slices               input pins of the slices
 Top to partitions          the top's registers and input ports   input pins of every partition
 Partitions to top ports    registers of the partitions           the top's output ports
+Switch to partitions       any path through ``tb_switch``        (the five partitions' pins)
+Missed-replay flag         any register (respin only)            ``D`` of each slice's
+                                                                 ``STATUS`` bit 15 flop
 =========================  ====================================  ===========================
+
+The last group is read only with ``FLAT_RESPIN=1``, because the base leaves
+that flop's ``D`` on a tie cell, with no timed path into it. The session then
+stops unless it finds the flop in each of the four slices.
 
 A net that runs from one partition's pin straight to another's is a single
 timing edge across both pins, and OpenSTA then matches only one of two
@@ -91,6 +98,11 @@ keeps its exit code and writes its log, table and paths to
 tables and fails if any session found a negative slack (exit 1) or could not
 run. In runs ``flat_timing_1`` to ``flat_timing_3`` a session took 4 to 9 minutes on one thread, with
 three side by side, and about 3 GB.
+
+``check-flat-timing-respin`` runs the same four sessions on the respin,
+with the changed top and slice netlists and parasitics from the layout
+change's folder (``build/respin``), the base's fabric and ``FLAT_RESPIN=1``,
+into ``build/respin/flat_timing/``.
 
 ``check-flat-timing-bad`` passes only when the check fails on two bad
 inputs. The first is a copy of ``tsf_top.func.sdc`` with the ``clk`` period
@@ -167,3 +179,30 @@ stages, and every top input has a buffer in front of it. Run
 ``flat_timing_2`` (commit ``bea5574``, on ``tsf_top_route_13``) then passed with
 10.2 ps of hold, and the worst client input read 15.9 ps. ``flat_timing_3``
 repeats it on the final top, whose stitch and regions changed after that.
+
+Respin
+------
+
+Run ``flat_timing_respin_1`` timed the respin's layout changes (commit
+``80e9564``) on the final base layouts of the runs above, with the changed
+top and slice netlists and parasitics. Every session passes, and every group
+that both revisions have reads the same slack as ``flat_timing_5``, except
+where noted below.
+
+=========================  ==========  ==========  ===========  ===========
+Group                      func, slow  func, fast  shift, slow  shift, fast
+                           setup       hold        setup        hold
+=========================  ==========  ==========  ===========  ===========
+Overall                    33.2        11.5        4,357.6      11.5
+Top to partitions          100.0       23.3        4,370.2      101.7
+Switch to partitions       214.9       110.4       9,261.2      110.4
+Missed-replay flag         50.3        87.8        9,096.7      87.8
+=========================  ==========  ==========  ===========  ===========
+
+The ``tb_switch`` register of the top's timebase reaches the slices' input
+flops (``tb_switch_q``) with 214.9 ps of setup and 110.4 ps of hold to
+spare. The flag's worst setup path runs from ``target_q[0]`` of a slice's
+register block through the eleven spare gates into the flag flop, and its
+worst hold path from the slice's ``rst`` register, which reaches the flop
+through the last NOR2. The top's change moved the worst ``top to
+partitions`` paths by 0.2 ps.

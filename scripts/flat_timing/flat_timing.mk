@@ -7,6 +7,8 @@ FLAT_TIMING_TIMEOUT ?= 1800
 FLAT_TIMING_SCRIPT := scripts/flat_timing/flat_timing.tcl
 FLAT_TIMING_RUNS := func_slow func_fast shift_slow shift_fast
 
+FLAT_TIMING_ENV ?=
+
 FLAT_TIMING_CASES := tests/cases/flat_timing_bad
 FLAT_TIMING_BAD := $(FLAT_TIMING_BUILD)/bad
 
@@ -23,7 +25,7 @@ flat_timing_run = mkdir -p $(3) && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3)
 # counts as a session that could not run, as does any other code.
 $(addprefix flat-timing-,$(FLAT_TIMING_RUNS)): flat-timing-%:
 	@rm -f $(FLAT_TIMING_BUILD)/$*/status $(FLAT_TIMING_BUILD)/$*/summary.txt
-	@$(call flat_timing_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_TIMING_BUILD)/$*); \
+	@$(call flat_timing_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(FLAT_TIMING_BUILD)/$*,,$(FLAT_TIMING_ENV)); \
 	  echo $$? > $(FLAT_TIMING_BUILD)/$*/status
 
 check-flat-timing: $(addprefix flat-timing-,$(FLAT_TIMING_RUNS))
@@ -64,3 +66,13 @@ flat-timing-bad-no_parasitics:
 	  if [ $$code -eq 2 ] && grep -q '^FLAT TIMING CANNOT RUN: missing .*tsf_fabric.spef' $$log; then \
 	    echo "PASS no_parasitics: the check stopped as it must"; \
 	  else echo "FAIL no_parasitics: a missing file was not caught (exit $$code), log $$log"; exit 1; fi
+
+# The respin: the changed top and slices with the base's fabric, and the
+# flag registers' paths as a group of their own
+FLAT_TIMING_RESPIN_ENV = FLAT_RESPIN=1 \
+	NETLIST_tsf_top=$(ECO_BUILD)/tsf_top/tsf_top.v SPEF_tsf_top=$(ECO_BUILD)/tsf_top/tsf_top.spef \
+	NETLIST_tsf_slice=$(ECO_BUILD)/tsf_slice/tsf_slice.v SPEF_tsf_slice=$(ECO_BUILD)/tsf_slice/tsf_slice.spef
+
+.PHONY: check-flat-timing-respin
+check-flat-timing-respin:
+	$(MAKE) -j4 check-flat-timing FLAT_TIMING_BUILD=$(ECO_BUILD)/flat_timing FLAT_TIMING_ENV="$(FLAT_TIMING_RESPIN_ENV)"

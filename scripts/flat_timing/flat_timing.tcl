@@ -156,7 +156,18 @@ if {[catch {
     "fabric to slice" [list -from $fabric_registers -through $slice_inputs] \
     "slice to slice" [list -from $slice_registers -through $slice_inputs] \
     "top to partitions" [list -from $top_starts -through [concat $slice_inputs $fabric_inputs]] \
-    "partitions to top ports" [list -from [concat $slice_registers $fabric_registers] -to [all_outputs]]]
+    "partitions to top ports" [list -from [concat $slice_registers $fabric_registers] -to [all_outputs]] \
+    "switch to partitions" [list -through [get_pins {u_slice*/tb_switch u_fabric/tb_switch}]]]
+
+  # The respin's flag register in each slice, which the base leaves without a
+  # timed path into it
+  if {[setting FLAT_RESPIN 0]} {
+    set flag_pins [get_pins -quiet {u_slice*/u_registers.u_spare_bit.spare_flop*/D}]
+    if {[llength $flag_pins] != 4} {
+      cannot_run "found [llength $flag_pins] flag registers, not one in each of the four slices"
+    }
+    lappend groups "missed-replay flag" [list -to $flag_pins]
+  }
 
   # Worst path of each group
   set rows {}
