@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--folder", required=True, type=Path)
     parser.add_argument("--netlist", required=True, type=Path)
+    parser.add_argument("--golden", type=Path, help="a netlist that stands in for the reference")
     parser.add_argument("--hints", type=Path)
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
@@ -51,27 +52,40 @@ def main():
         netlist = remove_output(netlist, args.top, "scan_out")
     (inputs / f"{args.top}.v").write_text(netlist)
 
+    # Golden netlist in place of the reference
+    if args.golden:
+        golden = args.golden.read_text()
+        if args.scan:
+            golden = remove_output(golden, args.top, "scan_out")
+        (inputs / "golden.v").write_text(golden)
+
     # Hints from synthesis
     hints = []
     if args.hints and args.hints.is_dir():
         shutil.copytree(args.hints, inputs / "hints", dirs_exist_ok=True)
         hints = ["in/hints"]
 
-    # An x or an open case in the RTL lets either value pass.
-    findings = inputs / "reference.findings"
-    kinds = {line.split()[0] for line in findings.read_text().splitlines() if line.strip()}
-    golden_x = "dont_care" if kinds & OPEN_VALUES else "free"
+    # A golden netlist holds library cells and no x. In the reference, an x or
+    # an open case lets either value pass.
+    if args.golden:
+        golden_path = "in/golden.v"
+        golden_x = "free"
+    else:
+        golden_path = "in/reference.v"
+        findings = inputs / "reference.findings"
+        kinds = {line.split()[0] for line in findings.read_text().splitlines() if line.strip()}
+        golden_x = "dont_care" if kinds & OPEN_VALUES else "free"
 
     job = [
         "input_paths:",
-        "  - ['in/reference.v', 'in/reference.v.boxes']",
+        f"  - ['{golden_path}', 'in/reference.v.boxes']",
         f"  - ['in/{args.top}.v', 'in/reference.v.boxes']",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.libs)}",
         "mode: replace",
         f"golden_x: {golden_x}",
-        "coarse_cells: true",
+        f"coarse_cells: {'false' if args.golden else 'true'}",
         f"clock: {quoted(args.clocks)}",
     ]
     # With two clocks the glitch and crossing guard has to go; crossings are judged by sign-off.
