@@ -19,6 +19,7 @@ all: layout
 -include tests/reset_x/reset_x.mk
 -include tests/scan_shift/scan_shift.mk
 -include scripts/flat_timing/flat_timing.mk
+-include scripts/handoff/handoff.mk
 
 # Continuous integration
 ci:
@@ -51,9 +52,13 @@ signoff: final
 	$(MAKE) -k check-reset-x RESET_X_ON="rtl netlist" $(FINAL_NETLISTS:%=RESET_X_NETLIST_%) \
 	  $(addprefix check-scan-shift-,$(SCAN_SHIFT_LEVELS))
 	$(MAKE) -j3 check-flat-timing
-	$(MAKE) -k targets TARGETS_STAGE=routed $(FINAL_NETLISTS:%=POWER_NETLIST_%)
-	$(MAKE) respin-signoff
+	$(MAKE) -j2 signoff-targets respin-signoff
 	$(MAKE) handoff
+
+# The targets' long simulations run beside the respin's sign-off
+.PHONY: signoff-targets
+signoff-targets:
+	$(MAKE) -k targets TARGETS_STAGE=routed $(FINAL_NETLISTS:%=POWER_NETLIST_%)
 
 # Each level's routed netlist, for the checks that simulate or time it
 FINAL_NETLISTS = $(foreach level,tsf_slice tsf_fabric tsf_top,$(level)=build/$(level)/final/$(level).v)

@@ -180,3 +180,65 @@ slot is replayed with no cell written. Software polls it in each slice node,
 finds the context in the ``EMPTY_SLOTS`` counters and clears the flag by
 writing ``STATUS`` with data 0x8000. A core reset clears it and a ring reset
 keeps it.
+
+Hand-off views
+--------------
+
+Each revision is handed over as a folder of its own, ``base`` and ``respin``,
+which ``make handoff`` writes into ``build/handoff/``. Every level
+(``tsf_slice``, ``tsf_fabric`` and ``tsf_top``) has a folder there with the
+files below. The respin changes the metal of the slice and the top, and its
+fabric folder is the base's, file for file.
+
+=============================  ===============================================
+File                           Contents
+=============================  ===============================================
+``<level>.gds``                Layout with the kit's cells merged in. The
+                               top's holds the partitions' own GDS.
+``<level>.lef``                Abstract for placing the level as a block
+``<level>_<corner>.lib``       Timing view at ``slow`` (SS, 0.63 V, 100 C),
+                               ``fast`` (FF, 0.77 V, 0 C) and ``typical``
+                               (TT, 0.70 V, 25 C)
+``<level>.v``                  Routed netlist of logic cells and macros
+``<level>_<corner>.spef``      Parasitics of the routed wires
+``<level>.func.sdc``,          Constraints of the functional and scan shift
+``<level>.shift.sdc``          modes
+``<level>/eco_report.txt``     Respin only: the layout change of the slice
+                               and of the top
+``eco/``                       Respin only: the RTL, testbench and model
+                               patches and the layout change scripts
+``README.rst``                 Commit, sign-off verdicts and what is left out
+``manifest.json``              Size and SHA-256 of every other file, and the
+                               runs that the files come from
+=============================  ===============================================
+
+The manifest names the commit the folder was packed from and whether the
+checkout had local changes. For each level it gives the figures of the flow's
+final stage, for a changed level those of the layout change too, and the
+verdict of the level's sign-off report, or says plainly that the report is
+missing. ``make handoff`` ends by checking every folder against its manifest,
+and stops when an input file is missing.
+
+The top's LEF and Liberty views are written from its routed database as the
+partitions' are, one corner a session, with the partitions' views of the
+same revision beside it. All timing views leave the port drivers out, so the
+chip's own driver of each input must be timed at the chip level. The SDC
+files are written by the router from the constraint files, one session a
+mode, on the routed database with its parasitics. Each one stands alone,
+because every file the constraints source is resolved into it and every port
+delay names its reference register pin (the register nearest the mean clock
+arrival at the slow and fast corners together). Its driving cells name no
+library, so it reads at any corner. Each file is read back by the open timer
+with the level's netlist and the fast libraries alone before it is handed
+over.
+
+The hand-off does not include:
+
+* timing views of the SRAMs beyond the kit's, which are typical only, so
+  every timing figure on a path through an SRAM is an estimate,
+* a netlist with the physical cells (taps and fill) for LVS,
+* parasitics extracted for each corner, since the kit has one extraction
+  model and the three SPEF files of a level hold the same extraction,
+* layouts of the SRAMs, whose cells stay empty in the GDS because the kit
+  has none,
+* the layout databases and DEF files.

@@ -127,11 +127,12 @@ include $(PROJECT_DIR)/tools/respin_equiv.mk
 # whole run of each changed level (the slice first, since the top's levels
 # check reads its verdict), and flat timing of the changed chip. The fabric is
 # the base's, signed off with the base.
-RESPIN_SIGNOFF_VECTORS = $(foreach run,$(RESPIN_CASES),$(RESPIN_VECTORS)/$(run)_control.hex)
+RESPIN_SIGNOFF_RUNS = $(RESPIN_CASES) traffic placement errors ring
+RESPIN_SIGNOFF_VECTORS = $(foreach run,$(RESPIN_SIGNOFF_RUNS),$(RESPIN_VECTORS)/$(run)_control.hex)
 
 .PHONY: respin-signoff
 respin-signoff: $(RESPIN_SIGNOFF_VECTORS)
-	$(MAKE) eco-xor-tsf_slice eco-xor-tsf_top eco-xor-bad eco-gate-limit-bad respin-equiv
+	$(MAKE) eco-xor-tsf_slice eco-xor-tsf_top eco-xor-bad eco-gate-limit-bad respin-equiv respin-equiv-bad respin-equiv-bad-tsf_slice
 	signoff run signoff/respin/tsf_slice.toml
 	signoff run signoff/respin/tsf_top.toml
 	$(MAKE) check-flat-timing-respin
