@@ -2,6 +2,9 @@
 include = "signoff/tsf_slice.limits.toml"
 name = "tsf_slice-respin"
 design = "signoff/respin/tsf_slice.json"
+# Each respin run waits for frame boundaries, 131,072 cycles apart, so the
+# bench runs take about two minutes together.
+patience = 4
 
 # Folders of the base's final layouts and of the changed ones
 [vars]
