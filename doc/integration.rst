@@ -181,6 +181,18 @@ finds the context in the ``EMPTY_SLOTS`` counters and clears the flag by
 writing ``STATUS`` with data 0x8000. A core reset clears it and a ring reset
 keeps it.
 
+The respin is a metal-only change of the base's masks. Every layer through
+V1 is the base's, shape for shape, and the changed layers are M2 to M6 in
+each slice and M2 to M7 in the block (the four slices' changes included).
+The changes are made by script on the base's routed databases, the slice's
+first, then the top's with the changed slice's views beside it. ``make
+respin-signoff`` runs both, their XOR against the base's GDS, the proofs
+against the patched RTL and the respin's sign-off, and the hand-off ships the
+scripts and patches with the respin's views. The scripts choose their spare
+gates on the database they are given and stop when the change is not clean
+(a V1 via added or removed, a router violation, or 30 gates or more), so they
+serve only on the base's own routed databases.
+
 Hand-off views
 --------------
 

@@ -326,67 +326,71 @@ stage counts the spares whose output still has its via
 Results
 ~~~~~~~
 
-On the trial layouts of the slice and the top with the output stubs, each
-change run on 4 threads:
+On the base's final layouts (commit ``fff3f48``, base built from an empty
+folder by ``make signoff`` at commit ``c86af55``), each change run on 6
+threads (run ``eco_final_1``):
 
 =======================================  ==================================  ==================================
 Figure                                   Slice                               Top
 =======================================  ==================================  ==================================
-Gates (limit under 30)                   9 (3 NOR2, 3 NAND2, 1 INV, 2 AO21)  11 (5 NOR2, 3 NAND2, 1 INV, 2 AO22)
-Spares passed over for facing line ends  29                                  5
-Nets rerouted                            23 (sign-off's ``nets_rerouted``    27 (sign-off's ``nets_rerouted``
-                                         reads 32)                           reads 38)
-Longest new wire                         ``respin_flag_d``, 57.6 um          ``respin_notice_boundary``, 28.6 um
+Gates (limit under 30)                   11 (6 NOR2, 2 NAND2, 3 INV)         12 (5 NOR2, 4 NAND2, 2 INV, 1 AO22)
+Spares passed over for facing line ends  12                                  8
+Nets rerouted                            92                                  27
+Longest new wire                         ``respin_status_clear``, 38.6 um    ``respin_past_armed``, 36.6 um
 V1 vias added or removed                 0                                   0
 Router violations, antenna nets          0, 0                                0, 0
-Setup WNS, start and change              5.1 ps, 5.1 ps                      63.1 ps, 21.1 ps
-Hold WNS, start and change               11.1 ps, 11.1 ps                    19.3 ps, 19.3 ps
-Run time                                 16 s wall, 8.9 s for the change     19 s wall, 14.5 s for the change
+Setup WNS, final stage and change        8.5 ps, 6.4 ps                      82.1 ps, 57.6 ps
+Hold WNS, final stage and change         10.3 ps, 11.2 ps                    22.1 ps, 22.1 ps
+Run time                                 45 s wall                           23 s wall
 =======================================  ==================================  ==================================
 
-The top's worst setup path now runs from ``cycle[1]`` through the boundary,
-``respin_notice_boundary`` (72 ps, with 80 ps of slew on its 28.6 um wire)
-and the ``NOTICE`` term into ``switch_state[0]``. Leaving that one pin on
-the plain boundary would take the AO22 out of this path, if the margin is
-ever needed.
+Most of the slice's rerouted nets are neighbours that the router moved
+above M1. The top's worst setup path runs from ``cycle[1]`` through the
+boundary, the NAND2 and the inverter into ``switch_state[2]``. Both XORs
+pass, with all 19 layers through M1 identical (``make eco-xor-tsf_slice``
+and ``eco-xor-tsf_top``).
 
-The two AO21 gates came from groups 17.8 um and 57 um away, because most
-nearer AO21 spares have the vias of A2 and B side by side on one track. The
-base router places those vias. Seeding them on alternate tracks before
-detailed routing did not help, since the router chose its own places again
-(80 spares passed over), so holding them would need the same kind of V1
-blockages in the base's route stage.
+An earlier form on the same layouts, with two AO21 gates at the slice,
+stopped as not clean: the nearest AO21 spares that could take two nets stood
+66 and 100 um away, the router added 11 V1 vias and removed 10, and setup
+fell to -12.1 ps. With the NAND2, NOR2 and INV form the router still moved
+13 vias of neighbouring nets, which the wider hold of ``eco/hold_m1.tcl``
+ended. At the top, an AO22 as the boundary's AND gate stood 39 um from the
+state machine and left 1.8 ps of setup.
 
 Equivalence
 ~~~~~~~~~~~
 
 ``tools/respin_equiv.mk`` proves each changed netlist against the patched
-RTL in ``build/respin/`` as the base's netlists are proved, with the scan
-enable held low and the scan outputs taken off both sides. The top takes the
-slice and the fabric as black boxes. The stage netlists that synthesis leaves
-for the base's proofs describe the base RTL, and with them the changed top
-gave no answer after three minutes, so these proofs go without them.
+RTL in ``build/respin/``, with the scan enable held low and the scan outputs
+taken off both sides. The top takes the slice and the fabric as black boxes
+and is proved in one job without hints. The slice is proved in two legs. A
+proof against the RTL needs the inner stages of the netlist's own synthesis,
+and none fit the changed slice: the base's start from the base RTL, and a
+synthesis of the patched RTL draws every gate anew. The first leg proves a
+synthesis of the patched RTL against the patched RTL with its own stages.
+The second proves that netlist against the changed slice, gates against
+gates. Both netlists carry the same names for all 10,813 flops and 1,503
+clock gates. Only the flag's flop differs (``spare_flop$_SDFF_PP0_`` after
+the new synthesis, ``spare_flop$_DFF_P_`` in the changed slice).
 
 =========================================  =========================================================
 Proof                                      Result
 =========================================  =========================================================
 Changed top against the patched RTL        equivalent (exit 0), in 3 s
-Base top against the patched RTL           not proved, as it must be: once not equivalent (exit 1,
-(``respin-equiv-bad``)                     first difference at ``u_slice0.tb_switch``), and twice
-                                           no answer (exit 2) in under 3 minutes
-Changed slice against the patched RTL      no answer (exit 2) after 9 minutes, so it fails
+Base top against the patched RTL           not proved, as it must be: not equivalent (exit 1, first
+(``respin-equiv-bad``)                     difference at ``u_slice0.tb_switch``), 37 s
+Patched RTL against its synthesis          equivalent (exit 0), in 16 s
+(31,227 cells)
+That synthesis against the changed slice   equivalent (exit 0), in 11 s
+That synthesis against the base's routed   not proved, as it must be: no answer (exit 2) twice in
+slice (``respin-equiv-bad-tsf_slice``)     about 70 s, and once not equivalent (exit 1, first
+                                           difference at ``ring_out_data[15]``)
 =========================================  =========================================================
 
-The slice's proof found no relation between the two designs' registers,
-also with the stage netlists of the base's synthesis (14 minutes) or of a
-synthesis of the patched RTL (12 minutes), and with ``rst_n`` named as the
-reset it had not finished after 25 minutes. The base's routed slice, which
-lacks the flag, gets the same answer against the patched RTL (exit 2, 12
-minutes), so on the slice this answer tells nothing either way. The same
-check proves the base's routed slice against the base RTL, and sign-off's
-``rtl`` check proves the changed slice against the patched RTL (below). A
-simulation of the flag flop's D logic in the changed database over all 512
-values of its nine register inputs matched the RTL's next state.
+The bad inputs of the slice's proof end with exit 1 or 2 from one run to the
+next, so either passes there, as for the top. A changed slice with one input
+of the ``status_clear`` gate moved gave exit 2 in the second leg.
 
 Sign-off
 ~~~~~~~~
@@ -454,6 +458,15 @@ Target                 What it does
                        proof passes.
 ``respin-equiv-bad``   Runs the proof on the base's routed top, which must not prove
                        (exit 1 or 2).
+``respin-equiv-bad-``  Runs the slice's second leg on the base's routed slice, which
+``tsf_slice``          must not prove (exit 1 or 2).
+``eco-gate-limit-bad`` Runs the slice's change with the gate limit lowered to 11, which
+                       must stop it before any rewiring.
+``respin-signoff``     Runs all of the above, then a whole sign-off of the changed slice
+                       and top (the top reads the changed slice's views, written from
+                       its changed layout as the base's are), and flat timing of the
+                       respin (``check-flat-timing-respin``). ``make signoff`` runs it
+                       after the base's sign-off.
 =====================  ================================================================
 
 The XOR reads the layer names from the kit's KLayout layer properties and
