@@ -152,3 +152,15 @@ eco-gate-limit-bad: $(ECO_START_tsf_slice)
 	    && [ ! -f $(ECO_BUILD)/gate_limit_bad/tsf_slice.odb ]; then \
 	  echo "bad input: 11 gates against a limit under 11 stop the change, as they must"; \
 	else echo "bad input: the lowered gate limit did not stop the change"; exit 1; fi
+
+# Pictures of the changed layouts, the change's nets highlighted beside the spare groups
+eco_picture = mkdir -p $(ECO_BUILD)/$(1)/picture && cd $(ECO_BUILD)/$(1)/picture && \
+	QT_QPA_PLATFORM=offscreen LEVEL=$(1) BUILD_DIR=$(ECO_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	DEF=$(ECO_BUILD)/$(1)/$(1).def WIRES=1 PICTURE_NETS='respin_*' IMAGE=$(ECO_BUILD)/$(1)/picture/respin.png \
+	$(OPENROAD) -exit -no_splash $(FLOW_DIR)/picture.tcl && \
+	convert $(ECO_BUILD)/$(1)/picture/respin.png -colors 16 PNG8:$(PROJECT_DIR)/runs/$(1)_respin.png
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_BUILD)/tsf_slice/eco.json $(ECO_BUILD)/tsf_top/eco.json $(FLOW_DIR)/picture.tcl
+	$(call eco_picture,tsf_slice)
+	$(call eco_picture,tsf_top)

@@ -35,8 +35,15 @@ set draw {
   gui::set_display_controls "Misc/Instances/Blockages" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   select -type Inst -name "spare_*" -highlight 0
+  NETS
   gui::fit
   save_image -resolution RESOLUTION IMAGE
 }
 set wires [expr {$::env(WIRES) ? "true" : "false"}]
-gui::show [string map [list RESOLUTION $resolution IMAGE $::env(IMAGE) WIRES $wires] $draw] false
+
+# Nets of a layout change, in a second colour
+set nets ""
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  set nets "select -type Net -name \"$::env(PICTURE_NETS)\" -highlight 1"
+}
+gui::show [string map [list RESOLUTION $resolution IMAGE $::env(IMAGE) WIRES $wires NETS $nets] $draw] false
