@@ -90,7 +90,7 @@
                  self._changed(("reg", NODE_TOP, REG_STATUS), time, cause)
 --- /dev/null
 +++ b/model/respin_vectors.py
-@@ -0,0 +1,180 @@
+@@ -0,0 +1,195 @@
 +#!/usr/bin/env python3
 +"""Writes the respin's vectors: the base's generator, with the switchover on a frame boundary."""
 +
@@ -164,7 +164,22 @@
 +    def apply(self, text):
 +        text = copy.deepcopy(text)
 +        self.walk(text)
++        self.clip_measure(text)
 +        return text
++
++    def clip_measure(self, text):
++        """A measure window that holds an arm would take in the periods inserted ahead of it,
++        where clients send nothing. It ends where the first of them begins instead."""
++        window = text.get("measure")
++        if not window or "from" not in window or "to" not in window:
++            return
++        epoch, low, _ = self.split(window["from"])
++        _, high, high_cycle = self.split(window["to"])
++        for start, _ in sorted(self.inserted.get(epoch, [])):
++            if low < start and (start < high or (start == high and high_cycle > 0)):
++                prefix = str(window["to"]).split("@")[0] + "@" if "@" in str(window["to"]) else ""
++                window["to"] = f"{prefix}{start}:0"
++                return
 +
 +    def walk(self, node):
 +        if isinstance(node, list):
