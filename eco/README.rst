@@ -77,6 +77,11 @@ refuses stay put. For example, the traffic case arms at 4:20 and 9:20. Its
 first arm moves to 254:20 and its second to 510:20, and the case runs for
 267,905 cycles instead of 11,392.
 
+A measure window that holds a moved arm would take in the inserted
+periods, in which clients send nothing, so it ends where the first of them
+begins. The workload case arms at 161:20 inside its window of 158:0 to
+162:0, which then measures three periods of full load (1073.74 Gb/s).
+
 A case that the base plays after another run's case (one with a ``run`` key)
 is left out, because its start cycle fixes the phase of ``ring_clk`` against
 ``clk``, which the inserted periods would move.

@@ -14,18 +14,21 @@ respin of two changes (`doc/respin.rst`).
 
 ![Top level, routed: four slices, the fabric band, the top's region at its left; spare groups highlighted](runs/tsf_top_route.png)
 
-**Status: base revision signed off, respin not yet.** Every level passes a
-whole sign-off run (SIGNOFF PASS) on layouts built from an empty build
-folder: the slice and the fabric from commit 3f0d711 (`tsf_slice_route_14`,
-`tsf_fabric_route_16`), the top from commit 70cc1f1 (`tsf_top_route_21`),
-which changed only the top's routed-layout hold margin. `signoff/pending` is
-empty. The runs were made one at a time after `make signoff` from the empty
-folder stopped at the slice's record check, whose figures were those of the
-previous pass; one uninterrupted `make signoff` on the final commit has not
-run yet. The respin revision is specified and its RTL and bench patches
-pass; its layout changes ran clean only on trial layouts, and its sign-off
-has not run (Open items). The figures below come from the runs named in the
-table (`runs/third_pass.rst`).
+**Status: base revision signed off; respin revision signed off at the
+slice, its top run pending below; release 1.0 not made yet.** One `make
+signoff` in a fresh checkout of commit c86af55, with an empty build folder,
+rebuilt every level to GDS and gave SIGNOFF PASS at the slice (28 checks),
+the fabric (28) and the top (29), and every project script after it passed
+(run `signoff_clean_1`, `runs/fourth_pass.rst`). Its layouts are
+byte-identical to those of `tsf_slice_route_14`, `tsf_fabric_route_16` and
+`tsf_top_route_21`. `signoff/pending` is empty. On those layouts the
+respin's two metal-only changes ran clean (11 and 12 spare gates, no V1 via
+added or removed, all 19 layers through M1 identical in the XOR), both
+changed netlists are proved equal to the patched RTL, and the changed slice
+passed its first whole sign-off run (SIGNOFF PASS, 28 checks) at commit
+fff3f48 with the benches of eadc601. Release 1.0 needs one more `make
+signoff` from a clean checkout, which now runs the base levels with
+`--release`, then the respin and the hand-off (Open items).
 
 The RTL is frozen at commit 1204f05: a later RTL change needs a reason from a
 report, a review or a failing test. The respin's changes stand as patches in
@@ -34,13 +37,15 @@ report, a review or a failing test. The respin's changes stand as patches in
 ## Targets and results
 
 Setup is at the slow corner and hold at the fast one, the worst of both
-modes, from the whole sign-off runs on the final layouts (runs
-`tsf_slice_route_14`, `tsf_fabric_route_16`, `tsf_top_route_21`; excerpts in
-`runs/signoff_*.txt`, record in `runs/third_pass.rst`).
+modes, from the whole sign-off runs of the clean `make signoff` at commit
+c86af55 (run `signoff_clean_1`, `runs/fourth_pass.rst`), on layouts
+byte-identical to those of runs `tsf_slice_route_14`, `tsf_fabric_route_16`
+and `tsf_top_route_21` (commits 3f0d711 and 70cc1f1; excerpts in
+`runs/signoff_*.txt`, record of the layouts in `runs/third_pass.rst`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS (27 checks), fabric PASS (27), top PASS (28) | whole sign-off runs of commits 3f0d711 (partitions) and 70cc1f1 (top) |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS (28 checks), fabric PASS (28), top PASS (29) | one `make signoff` from a clean checkout of c86af55 (`signoff_clean_1`) |
 | Core clock, slow corner (SS, 0.63 V, 100 C) | 953.674 ps, 29/8 ps uncertainty, 5% OCV | slice setup +18.7 ps, hold +6.2 ps | whole sign-off of `tsf_slice_route_14` |
 | | | fabric setup +51.1 ps, hold +10.8 ps | whole sign-off of `tsf_fabric_route_16` |
 | | | top setup +83.4 ps, hold +21.7 ps (on the partitions' timing views) | whole sign-off of `tsf_top_route_21` |
@@ -91,7 +96,9 @@ targets:
 | `make check-floorplan-<level>` | hold a placed level to its floorplan and scan targets |
 | `make signoff-early` | early sign-off of every placed level |
 | `make final` | clock tree, routing and GDS of every level |
-| `make signoff` | every level to GDS, the three whole sign-off runs, then the reset, scan and flat timing checks and every target script on the routed layouts and netlists |
+| `make signoff` | every level to GDS, the three whole sign-off runs with `--release`, the reset, scan and flat timing checks, every target script on the routed layouts and netlists beside the respin (`make respin-signoff`), then the hand-off |
+| `make respin-signoff` | the respin's layout changes on the base's routed databases, their XOR, gate-count and equivalence checks with bad inputs, a whole sign-off of the changed slice and top, and flat timing of the respin |
+| `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of every level of both revisions, with a manifest, into `build/handoff/` (`doc/integration.rst`) |
 | `make targets` | the target scripts: utilization, channels, SLVT, spare groups, the top's grid analysis, IR sum and idle power (`doc/targets.rst`) |
 | `make targets-bad` | each target script on its bad inputs, which it must fail |
 | `make fabric-bench` | the fabric's partition bench, three seeds |
@@ -99,7 +106,8 @@ targets:
 | `make check-scan-shift-<level>` | shift patterns through every scan chain of a placed netlist |
 | `make check-flat-timing` | time the three routed levels flat, both modes, both corners |
 | `make respin-rtl`, `make respin-bench`, `make respin-bench-bad` | the respin's patched copies, their bench, and its failure on RTL without each change (`eco/README.rst`) |
-| `make eco-tsf_slice`, `make eco-xor-tsf_slice`, `make eco-xor-bad` | the respin's layout change of the slice on its routed database, the XOR of the layers through M1, and the XOR's bad input |
+| `make eco-tsf_slice`, `make eco-xor-tsf_slice`, `make eco-xor-bad` | the respin's layout change of the slice on its routed database, the XOR of the layers through M1, and the XOR's bad input (the same targets for `tsf_top`) |
+| `make respin-equiv`, `make check-flat-timing-respin` | the changed netlists proved against the patched RTL, and flat timing of the respin |
 | `make model` | the two Murphi protocol models (not in CI; needs the `rumur` package) |
 
 Every stage writes under `build/` and reruns only when the content of its
@@ -133,21 +141,21 @@ and Python 3.
 
 ## Open items
 
-* The respin revision is not signed off. Its specification, RTL and bench
-  patches pass their bench (15 of 15 runs, each respin case failing on RTL
-  without its change). The layout changes (nine spare gates at the slice,
-  eleven at the top, no via moved) ran clean only on trial layouts of the
-  base, where the frozen, equiv, rtl and routing checks of the respin's
-  sign-off configurations passed and the XOR showed every layer through M1
-  identical. On the final slice the change is not clean yet (AO21 spares 66
-  and 100 um away, ten V1 vias moved, setup -12.1 ps), and the equivalence
-  tool gives no answer on the changed slice (exit 2). The respin's whole
-  sign-off runs, the hand-off views and release 1.0 are still to come
-  (`eco/README.rst`).
-* No run at `--release` yet. The fabric's mutant draw with the top-level
-  bench alone catches 26 of 30 (run with `--only mutants` on a configuration
-  without the extra bench); the four survivors change nothing at the block's
-  ports (`tb/README.rst`).
+* Release 1.0 is not made. `make signoff` now runs the base levels with
+  `--release`, then the respin's layout changes, proofs and sign-off, then
+  the hand-off, but that whole run from a clean checkout has not been made.
+  The base levels passed `make signoff` without `--release`; the fabric's
+  release draws were measured with `--only coverage,mutants` on a
+  configuration without its extra bench (coverage passes, mutants 26 of 30
+  and 17 of 20; the four survivors change nothing at the block's ports,
+  `tb/README.rst`).
+* The respin's runs were made by hand in that order on the layouts of the
+  clean run, the respin's whole sign-off runs with `--record`
+  (`runs/fourth_pass.rst`), not by one `make signoff`.
+* The respin's sign-off bench holds ten runs that take about two minutes
+  together, because every switchover waits for a frame boundary, so a whole
+  respin run of the slice takes about an hour, most of it in gate-level
+  simulation and mutants.
 * Cell counts are well over the plan's estimates at the slice (30,970 against
   21,000 at CONTEXTS = 32, the nearest of 32 to 64), and under them at the
   fabric and top. Nothing was padded or cut (specification, Sizes).
