@@ -124,20 +124,19 @@ Flag alone                  ``respin_reset``        as on the base
 Open items
 ----------
 
-* Sign-off keeps all runs of a bench under 40 s together. Every switchover
-  of the respin waits up to a frame, so the respin's three cases take 28 s
-  in the run above, and an earlier run on a busier machine took 40 s. Its
-  sign-off bench can hold only those three, and the cases must not grow.
+* Sign-off advises keeping all runs of a bench under 40 s together. Every
+  switchover of the respin waits up to a frame, so the respin's sign-off
+  bench, the three respin cases and seven base runs in their frame-timed
+  form, takes about two minutes, and its configurations have patience 4.
+  With the respin cases alone the mutant draws fell far short (17 of 30 and
+  8 of 20 at the slice).
+* The slice's control mutant draw stands at its threshold (14 of 20), and
+  one equivalent mutant's proof runs close to sign-off's time limit. In one
+  whole run made on a loaded machine it was cut off, and the draw read 13
+  (``runs/fourth_pass.rst``).
 * Some rules cannot be aimed from the ports or made there at all, and are
   checked only by reading the RTL (respin document, section Verification).
 * The patched testbench was not run in the four-state simulator.
-* Both layout changes ran only on a trial layout of the base, not yet on the
-  base flow's own final layouts. The equivalence check gives no answer on
-  the changed slice (exit 2, which fails), while sign-off's rtl check proves
-  it; the respin's timing, DRC, LVS and power sign-off have not run (section
-  Layout change). On the trial layouts the XOR shows all 19 layers through
-  M1 identical at both levels (the top's soft placement blockages, on a layer
-  the layer map does not name, are identical in both files and passed over).
 
 Layout change
 -------------
@@ -417,19 +416,13 @@ The netlist under ``files.synth`` is the change's own, so ``equiv`` only
 shows that the DEF and that netlist agree, and ``rtl`` is the proof against
 the patched RTL.
 
-==========  =================================================  =================================================
-Item        Slice                                              Top
-==========  =================================================  =================================================
-frozen      pass, 8 of 8 items (0 cells added, removed,        pass, 8 of 8 items (0 cells added, removed,
-            resized or moved)                                  resized or moved)
-equiv       pass, 6 of 6 items                                 pass, 6 of 6 items
-rtl         pass: 585 outputs, 10,998 registers' next states,  pass: 1,105 outputs, 880 registers' next states,
-            1,463 macro inputs                                 3,580 macro inputs
-routing     pass (0 opens, 0 shorts, 0 rule violations)        pass (0 opens, 0 shorts, 0 rule violations)
-XOR         19 layers through M1 identical, V1 identical,      19 layers through M1 identical once the
-            M2 to M6 changed                                   channels' placement blockages are taken out
-                                                               (see below), M2 to M7 changed
-==========  =================================================  =================================================
+In the whole runs on the final layouts (``signoff_respin_2``,
+``runs/fourth_pass.rst``) every check of both levels passed but the slice's
+control mutant draw (13 of 20, at least 14 needed) and, for that reason
+alone, the top's levels check. The frozen check found 0 changes in
+placement, base layers, clock tree, pins, outline, ports, V0 and M1 at both
+levels, ``rtl`` proved each changed netlist against the patched RTL, and
+routing, DRC and LVS passed.
 
 Make targets
 ~~~~~~~~~~~~
@@ -482,20 +475,14 @@ that neither names stops it.
 Not done
 ~~~~~~~~
 
-* The slice's proof gives no answer (exit 2), so ``respin-equiv-tsf_slice``
-  fails, although sign-off's ``rtl`` check passes on the same netlist.
 * The top's GDS holds a layer that the kit's layer map does not name
   (31/0): the five soft placement blockages of the channels, which the GDS
   writer takes from the DEF. The XOR passes over such a layer only where both
-  files hold the same shapes on it, and stops otherwise; on the trial top it
-  was the same in both, and all 19 layers through M1 were identical.
-* Sign-off's timing, power, DRC, LVS and other checks have not run on the
-  changed layouts, and the whole respin sign-off has not run.
-* All figures above come from trial layouts of the base. On the base flow's
-  own final slice (run tsf_slice_route_14, commit 3f0d711) the slice's script
-  stopped as not clean: the nearest AO21 spares it could use stood 66 and
-  100 um from their inputs, 76 nets were rerouted (longest 121.5 um), the
-  router added 11 V1 vias and removed 10, and setup fell to -12.1 ps. The
-  choice of spares (by distance only, with the 59 nm rule passing over most
-  AO21 spares) and the routing of the changed nets have to be reworked on
-  the final layouts.
+  files hold the same shapes on it, and stops otherwise. On the final layouts
+  it is the same in both files, and all 19 layers through M1 are identical.
+* Neither respin level has passed a whole sign-off run yet: the slice's last
+  run failed its control mutant draw alone and the top's its levels check
+  alone (``runs/fourth_pass.rst``).
+* ``eco.json`` records the change's figures but not the hashes of the
+  scripts that made it, so the hand-off's manifest cannot show which script
+  made a changed layout.

@@ -103,3 +103,33 @@ project's own files. The generator now ends such a window at the first
 inserted period (commit 60451d1), and the runs were made again in a checkout
 whose build folder holds the changed layouts (run ``signoff_respin_2``).
 
+
+==================  =================  =============  ============  ===========  ============
+Level               Verdict            Setup SS, FF   Hold FF, SS   Static drop  Mutants
+==================  =================  =============  ============  ===========  ============
+tsf_slice-respin    FAIL on mutants    +19.2, +136.3  +4.6, +24.8   0.69%        28 of 30,
+                    alone (27 checks   ps             ps                         13 of 20
+                    pass)
+tsf_top-respin      FAIL on levels     +67.4, +283.5  +21.7, +52.9  1.45%        27 of 30,
+                    alone (28 checks   ps             ps                         16 of 20
+                    pass)
+==================  =================  =============  ============  ===========  ============
+
+The slice's control draw caught 13 of 20, where 70% (14) is needed. Mutant
+106 (``u_ingress.u_config.busy`` stuck at 0 in ``request_ctx``) was proved
+equivalent in ``signoff_respin_1`` and in a later ``--only mutants`` run,
+whose proof took 15.3 s of the 19 s of processor time that sign-off gives
+it. In ``signoff_respin_2``, made while a CI run used the machine, both of
+its proofs ended with no output, so it counted as a survivor. A bench with
+``hold_off`` and ``jitter`` added (twelve runs) caught the same 28 of 30 and
+14 of 20 in that later run, so those runs were not added. The top failed only
+its levels check, which needs the slice's PASS. Its goal on
+``bench_egress_gbps`` now passes (1073.74 Gb/s), and the frozen check found
+no change through M1 at either level. The slice's setup is +19.2 ps against
+the base's +18.7 ps and its hold +4.6 ps against +6.2 ps; the top's setup is
++67.4 ps against +83.4 ps, on the new boundary path, and its hold is
+unchanged. The power of each respin level comes from its own workload run,
+which is 25 times longer than the base's and waits through idle periods:
+59.6 mW at the slice (56.3 mW in the base) and 272.7 mW at the top (259.5 mW);
+the cause of the difference was not traced further. Both runs wrote their
+figures to ``runs/signoff.csv`` for the record check of later runs.

@@ -31,6 +31,22 @@ tsf_slice,setup_slack_ns,0.018731
 tsf_slice,synth_cells,30970
 tsf_slice,timed_endpoints,75896
 tsf_slice,wire_length_um,436876
+tsf_slice-respin,bench_egress_gbps,1073.74
+tsf_slice-respin,bench_window_from_ns,128464
+tsf_slice-respin,bench_window_to_ns,129928
+tsf_slice-respin,cell_area_um2,7540.69
+tsf_slice-respin,core_area_um2,27930.6
+tsf_slice-respin,die_area_um2,29393.3
+tsf_slice-respin,excepted_endpoints,3810
+tsf_slice-respin,exceptions,11
+tsf_slice-respin,hold_slack_ns,0.004644
+tsf_slice-respin,max_delays_ns,10.9537
+tsf_slice-respin,period_ns,0.953674
+tsf_slice-respin,power_mw,59.621
+tsf_slice-respin,setup_slack_ns,0.019152
+tsf_slice-respin,synth_cells,45170
+tsf_slice-respin,timed_endpoints,75898
+tsf_slice-respin,wire_length_um,437348
 tsf_top,bench_egress_gbps,1073.74
 tsf_top,bench_window_from_ns,77682.5
 tsf_top,bench_window_to_ns,79635.6
@@ -47,3 +63,19 @@ tsf_top,setup_slack_ns,0.083383
 tsf_top,synth_cells,1966
 tsf_top,timed_endpoints,15072
 tsf_top,wire_length_um,106609
+tsf_top-respin,bench_egress_gbps,1073.74
+tsf_top-respin,bench_window_from_ns,128464
+tsf_top-respin,bench_window_to_ns,129928
+tsf_top-respin,cell_area_um2,952.468
+tsf_top-respin,core_area_um2,148406
+tsf_top-respin,die_area_um2,151763
+tsf_top-respin,excepted_endpoints,2691
+tsf_top-respin,exceptions,13
+tsf_top-respin,hold_slack_ns,0.021674
+tsf_top-respin,max_delays_ns,10.9537
+tsf_top-respin,period_ns,0.953674
+tsf_top-respin,power_mw,272.691
+tsf_top-respin,setup_slack_ns,0.067397
+tsf_top-respin,synth_cells,8371
+tsf_top-respin,timed_endpoints,15072
+tsf_top-respin,wire_length_um,106895

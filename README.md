@@ -14,21 +14,25 @@ respin of two changes (`doc/respin.rst`).
 
 ![Top level, routed: four slices, the fabric band, the top's region at its left; spare groups highlighted](runs/tsf_top_route.png)
 
-**Status: base revision signed off; respin revision signed off at the
-slice, its top run pending below; release 1.0 not made yet.** One `make
-signoff` in a fresh checkout of commit c86af55, with an empty build folder,
-rebuilt every level to GDS and gave SIGNOFF PASS at the slice (28 checks),
-the fabric (28) and the top (29), and every project script after it passed
-(run `signoff_clean_1`, `runs/fourth_pass.rst`). Its layouts are
-byte-identical to those of `tsf_slice_route_14`, `tsf_fabric_route_16` and
-`tsf_top_route_21`. `signoff/pending` is empty. On those layouts the
-respin's two metal-only changes ran clean (11 and 12 spare gates, no V1 via
-added or removed, all 19 layers through M1 identical in the XOR), both
-changed netlists are proved equal to the patched RTL, and the changed slice
-passed its first whole sign-off run (SIGNOFF PASS, 28 checks) at commit
-fff3f48 with the benches of eadc601. Release 1.0 needs one more `make
-signoff` from a clean checkout, which now runs the base levels with
-`--release`, then the respin and the hand-off (Open items).
+**Status: base revision signed off; respin revision not signed off yet;
+release 1.0 not made.** One `make signoff` in a fresh checkout of commit
+c86af55, with an empty build folder, rebuilt every level to GDS and gave
+SIGNOFF PASS at the slice (28 checks), the fabric (28) and the top (29), and
+every project script after it passed (run `signoff_clean_1`,
+`runs/fourth_pass.rst`). Its layouts are byte-identical to those of
+`tsf_slice_route_14`, `tsf_fabric_route_16` and `tsf_top_route_21`.
+`signoff/pending` is empty. On those layouts the respin's two metal-only
+changes ran clean (11 and 12 spare gates, no V1 via added or removed, all 19
+layers through M1 identical in the XOR), both changed netlists are proved
+equal to the patched RTL, and flat timing of the respin passes. In the
+respin's last whole runs the changed slice failed only its control mutant
+draw (13 of 20 where 14 are needed, with one mutant's equivalence proof
+cut off at its time limit on a loaded machine; the same draw reached 14 in
+two other runs),
+and the changed top failed only its levels check, which waits for the
+slice's PASS. Release 1.0 needs one more `make signoff` from a clean
+checkout, which now runs the base levels with `--release`, then the respin
+and the hand-off (Open items).
 
 The RTL is frozen at commit 1204f05: a later RTL change needs a reason from a
 report, a review or a failing test. The respin's changes stand as patches in
@@ -68,6 +72,19 @@ and `tsf_top_route_21` (commits 3f0d711 and 70cc1f1; excerpts in
 | Mutants | 26 of 30, 14 of 20 control | slice 28 and 15, fabric 27 and 17 (26 and 17 with the top-level bench alone, as at a release), top 30 and 17 | whole sign-offs; the fabric's release draw by `--only mutants` without its extra bench |
 | Coverage | 90% of lines and branches | slice 99.1% and 98.7%, fabric 99.6% and 98.9%, top 99.1% and 98.6% | whole sign-offs |
 | Equivalence | netlist equal to RTL | routed netlists of all three levels proved | whole sign-offs |
+
+The respin (`doc/respin.rst`, `eco/README.rst`) was made on the layouts of
+that clean run (layout change `eco_final_1`, commit fff3f48; sign-off runs
+`signoff_respin_2` with the benches of commit 60451d1, `runs/fourth_pass.rst`):
+
+| Target | Specification | Measured | Run |
+| --- | --- | --- | --- |
+| Gates per change | under 30, from the base's spare groups and kept flops | flag 11 (6 NOR2, 2 NAND2, 3 INV, the kept STATUS flop), switchover 12 (5 NOR2, 4 NAND2, 2 INV, 1 AO22) | `eco_final_1` (`make eco-tsf_slice`, `eco-tsf_top`) |
+| Nothing changed through M1 | no cell added, removed, resized or moved; layers through M1 identical | frozen check: 0 changes in placement, base layers, clock tree, pins, outline, ports, V0 and M1 at both levels; XOR: all 19 layers through M1 (and V1) identical at both levels | `signoff_respin_2`; `make eco-xor-tsf_slice`, `eco-xor-tsf_top` |
+| Equivalence with the patched RTL | proved | slice in two legs (patched RTL to its synthesis, that to the changed slice), top in one job | `make respin-equiv` |
+| Respin sign-off verdict | SIGNOFF PASS at each changed level | slice FAIL on its control mutant draw alone (13 of 20, at least 14 needed; 14 of 20 in two other runs), top FAIL on its levels check alone, which needs the slice's PASS (28 checks pass) | `signoff_respin_2` |
+| Respin timing | as the base | slice setup +19.2 ps, hold +4.6 ps; top setup +67.4 ps, hold +21.7 ps; drop 0.69% (slice) and 1.45% (top); top power 272.7 mW | same |
+| Flat timing of the respin | both modes, both corners | setup +33.2 ps, hold +11.5 ps; `tb_switch` fan-out +214.9 / +110.4 ps; flag paths +50.3 / +87.8 ps | `flat_timing_respin_1` (`make check-flat-timing-respin`) |
 
 ## Building and testing
 
@@ -149,9 +166,17 @@ and Python 3.
   configuration without its extra bench (coverage passes, mutants 26 of 30
   and 17 of 20; the four survivors change nothing at the block's ports,
   `tb/README.rst`).
-* The respin's runs were made by hand in that order on the layouts of the
-  clean run, the respin's whole sign-off runs with `--record`
-  (`runs/fourth_pass.rst`), not by one `make signoff`.
+* The respin's runs were made by hand, in the order of `make
+  respin-signoff`, on the layouts of the clean run, and its whole sign-off
+  runs with `--record` (`runs/fourth_pass.rst`). In run `signoff_respin_2`
+  the slice's control mutant draw caught 13 of 20 (at least 14 needed): the
+  mutant on `u_ingress.u_config.busy` was proved equivalent in two other
+  runs, once with 15 s of the 19 s of processor time that sign-off allows
+  that proof, and in this run, made beside a CI run, the proof was cut off
+  with no answer, so the mutant counted as a survivor. Two more base runs (`hold_off`, `jitter`) in the bench
+  caught no further mutant (`--only mutants`: 14 of 20), so the draw stands
+  at its threshold. The top's levels check failed only because of that
+  verdict.
 * The respin's sign-off bench holds ten runs that take about two minutes
   together, because every switchover waits for a frame boundary, so a whole
   respin run of the slice takes about an hour, most of it in gate-level
