@@ -32,6 +32,32 @@ low, because every request is executed or refused on the core side of its
 node and the ring side of each queue leaves reset only after the core side
 does.
 
+Pins
+----
+
+The die is 360.77 um wide and 420.66 um tall. Its pins sit on two kinds of
+edge:
+
+==========================  ========  ===============================================
+Pins                        Side      Placement
+==========================  ========  ===============================================
+``ing0_*``, ``egr0_*``,     Top       M5, over the client pins of slices 0 (left)
+``ing1_*``, ``egr1_*``                and 1 (right), each through a buffer in the
+                                      strip of rows between the die edge and the
+                                      slice
+``ing2_*``, ``egr2_*``,     Bottom    The same over slices 2 (left) and 3 (right)
+``ing3_*``, ``egr3_*``
+``clk``, ``rst_n``,         Left      M4 at a 0.192 um pitch, one column centred on
+``ring_clk``,                         the band between the slice rows, beside the
+``ring_rst_n``,                       top's own region
+``frame_ref``, ring
+ports, scan ports
+==========================  ========  ===============================================
+
+The right edge has no pins. Because slices 1 and 3 are mirrored copies, the
+bit order of their client buses along the edge runs the other way from that
+of slices 0 and 2. The exact positions are in the hand-off's LEF.
+
 Port timing
 -----------
 
@@ -140,9 +166,14 @@ Power
 
 The block's power grid is fed at the bump positions in ``power.sources``.
 Its static drop budget is 3% of the supply on each rail inside the block,
-measured from those bumps. The estimated macro power is 80.8 mW, and the
-cells' power will be measured from the sustained workload run. With no slot
-assigned the standard cells draw at most 15% of their full-load power.
+measured from those bumps: 16 um pads on a 40 um grid, VDD and VSS in a
+checkerboard, each feeding the M9 straps of its net under it
+(``flow/tsf_top.bumps``). Measured by sign-off on the base's routed layouts
+(run ``signoff_clean_1``), the block draws 259.5 mW in the sustained
+workload, the memories counted at their stated powers, and the worst static
+drop is 1.44% on VSS at the top plus 0.68% inside a slice. With no slot
+assigned the standard cells draw 10.77% of their full-load power, within the
+15% of the specification. The respin's figures are in the README.
 
 Respin revision
 ---------------
