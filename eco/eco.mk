@@ -130,8 +130,11 @@ include $(PROJECT_DIR)/tools/respin_equiv.mk
 RESPIN_SIGNOFF_RUNS = $(RESPIN_CASES) switchover switch_faults traffic placement errors ring workload
 RESPIN_SIGNOFF_VECTORS = $(foreach run,$(RESPIN_SIGNOFF_RUNS),$(RESPIN_VECTORS)/$(run)_control.hex)
 
+# The vectors are made from the recipe, since the respin's runs and folders
+# are defined in eco/respin.mk, which is read after this file.
 .PHONY: respin-signoff
-respin-signoff: $(RESPIN_SIGNOFF_VECTORS)
+respin-signoff:
+	$(MAKE) $(RESPIN_SIGNOFF_VECTORS)
 	$(MAKE) eco-xor-tsf_slice eco-xor-tsf_top eco-xor-bad eco-gate-limit-bad respin-equiv respin-equiv-bad respin-equiv-bad-tsf_slice
 	signoff run signoff/respin/tsf_slice.toml
 	signoff run signoff/respin/tsf_top.toml
