@@ -169,7 +169,7 @@ Its static drop budget is 3% of the supply on each rail inside the block,
 measured from those bumps: 16 um pads on a 40 um grid, VDD and VSS in a
 checkerboard, each feeding the M9 straps of its net under it
 (``flow/tsf_top.bumps``). Measured by sign-off on the base's routed layouts
-(run ``signoff_clean_1``), the block draws 259.5 mW in the sustained
+(release run ``release_1``), the block draws 259.5 mW in the sustained
 workload, the memories counted at their stated powers, and the worst static
 drop is 1.44% on VSS at the top plus 0.68% inside a slice. With no slot
 assigned the standard cells draw 10.77% of their full-load power, within the

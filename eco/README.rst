@@ -126,14 +126,16 @@ Open items
 
 * Sign-off advises keeping all runs of a bench under 40 s together. Every
   switchover of the respin waits up to a frame, so the respin's sign-off
-  bench, the three respin cases and seven base runs in their frame-timed
-  form, takes about two minutes, and its configurations have patience 4.
+  bench takes about two minutes, and its configurations have patience 4.
+  It holds the three respin cases and seven base runs in their frame-timed
+  form at the top, and the same with ``reset_core`` added at the slice.
   With the respin cases alone the mutant draws fell far short (17 of 30 and
   8 of 20 at the slice).
-* The slice's control mutant draw stands at its threshold (14 of 20), and
-  one equivalent mutant's proof runs close to sign-off's time limit. In one
-  whole run made on a loaded machine it was cut off, and the draw read 13
-  (``runs/fourth_pass.rst``).
+* The slice's control mutant draw stands at its threshold (14 of 20) in the
+  release run, with ``reset_core`` in its bench. One equivalent mutant's
+  proof runs close to sign-off's time limit, and in both release parts,
+  made on a loaded machine, it was cut off and counted as a survivor
+  (``runs/release_1.rst``).
 * Some rules cannot be aimed from the ports or made there at all, and are
   checked only by reading the RTL (respin document, section Verification).
 * The patched testbench was not run in the four-state simulator.
@@ -416,13 +418,14 @@ The netlist under ``files.synth`` is the change's own, so ``equiv`` only
 shows that the DEF and that netlist agree, and ``rtl`` is the proof against
 the patched RTL.
 
-In the whole runs on the final layouts (``signoff_respin_2``,
-``runs/fourth_pass.rst``) every check of both levels passed but the slice's
-control mutant draw (13 of 20, at least 14 needed) and, for that reason
-alone, the top's levels check. The frozen check found 0 changes in
-placement, base layers, clock tree, pins, outline, ports, V0 and M1 at both
-levels, ``rtl`` proved each changed netlist against the patched RTL, and
-routing, DRC and LVS passed.
+In the release run (``release_1``, ``runs/release_1.rst``) the changed
+slice gave SIGNOFF PASS (29 checks) and the changed top SIGNOFF PASS (30 checks, its levels check reading the
+slice's PASS). The
+frozen check found 0 changes in placement, base layers, clock tree, pins,
+outline, ports, V0 and M1 at both levels, ``rtl`` proved each changed
+netlist against the patched RTL, and routing, DRC and LVS passed. In the
+earlier runs ``signoff_respin_2`` (``runs/fourth_pass.rst``) the slice's
+control draw had read 13 of 20 without ``reset_core`` in its bench.
 
 Make targets
 ~~~~~~~~~~~~
@@ -480,9 +483,6 @@ Not done
   writer takes from the DEF. The XOR passes over such a layer only where both
   files hold the same shapes on it, and stops otherwise. On the final layouts
   it is the same in both files, and all 19 layers through M1 are identical.
-* Neither respin level has passed a whole sign-off run yet: the slice's last
-  run failed its control mutant draw alone and the top's its levels check
-  alone (``runs/fourth_pass.rst``).
 * ``eco.json`` records the change's figures but not the hashes of the
   scripts that made it, so the hand-off's manifest cannot show which script
   made a changed layout.

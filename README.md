@@ -14,25 +14,32 @@ respin of two changes (`doc/respin.rst`).
 
 ![Top level, routed: four slices, the fabric band, the top's region at its left; spare groups highlighted](runs/tsf_top_route.png)
 
-**Status: base revision signed off; respin revision not signed off yet;
-release 1.0 not made.** One `make signoff` in a fresh checkout of commit
-c86af55, with an empty build folder, rebuilt every level to GDS and gave
-SIGNOFF PASS at the slice (28 checks), the fabric (28) and the top (29), and
-every project script after it passed (run `signoff_clean_1`,
-`runs/fourth_pass.rst`). Its layouts are byte-identical to those of
+**Status: release 1.0, at commit ee073f2. Both revisions are signed off at
+every level: the base with the release bars, the respin at its two changed
+levels (the fabric is the base's).** The release run `release_1`
+(`runs/release_1.rst`) is `make signoff` in a fresh clone with an empty
+build folder, made in three parts in one checkout:
+
+1. At 251050b it rebuilt every level to GDS, gave SIGNOFF PASS with
+   `--release` at the slice (28 checks), the fabric (28) and the top (29),
+   and passed the reset, scan and flat timing checks. It then stopped at the
+   respin's target, whose vector list was expanded before the make include
+   that defines it had been read.
+2. At 381f712, which fixes that rule, the rest of the recipe ran: every
+   target script passed; the respin's layout changes ran clean on the base's
+   routed databases (11 and 12 spare gates, no V1 via added or removed); the
+   XOR found all 19 layers through M1 identical at both levels; and both
+   changed netlists were proved equal to the patched RTL. The changed
+   slice's sign-off failed its control mutant draw (13 of 20).
+3. At ee073f2 the changed slice's bench takes the base's `reset_core` run,
+   which catches one of those survivors. The changed slice then gave SIGNOFF
+   PASS (29 checks, control draw 14 of 20, at its threshold) and the changed
+   top SIGNOFF PASS (30 checks, its levels check reading that PASS). Flat
+   timing of the respin passed, and `make handoff` built both revisions'
+   views.
+
+`signoff/pending` is empty. The layouts are byte-identical to those of
 `tsf_slice_route_14`, `tsf_fabric_route_16` and `tsf_top_route_21`.
-`signoff/pending` is empty. On those layouts the respin's two metal-only
-changes ran clean (11 and 12 spare gates, no V1 via added or removed, all 19
-layers through M1 identical in the XOR), both changed netlists are proved
-equal to the patched RTL, and flat timing of the respin passes. In the
-respin's last whole runs the changed slice failed only its control mutant
-draw (13 of 20 where 14 are needed, with one mutant's equivalence proof
-cut off at its time limit on a loaded machine; the same draw reached 14 in
-two other runs),
-and the changed top failed only its levels check, which waits for the
-slice's PASS. Release 1.0 needs one more `make signoff` from a clean
-checkout, which now runs the base levels with `--release`, then the respin
-and the hand-off (Open items).
 
 The RTL is frozen at commit 1204f05: a later RTL change needs a reason from a
 report, a review or a failing test. The respin's changes stand as patches in
@@ -41,15 +48,18 @@ report, a review or a failing test. The respin's changes stand as patches in
 ## Targets and results
 
 Setup is at the slow corner and hold at the fast one, the worst of both
-modes, from the whole sign-off runs of the clean `make signoff` at commit
-c86af55 (run `signoff_clean_1`, `runs/fourth_pass.rst`), on layouts
-byte-identical to those of runs `tsf_slice_route_14`, `tsf_fabric_route_16`
-and `tsf_top_route_21` (commits 3f0d711 and 70cc1f1; excerpts in
-`runs/signoff_*.txt`, record of the layouts in `runs/third_pass.rst`).
+modes, from the release run `release_1` (`runs/release_1.rst`): the whole
+sign-off runs with `--release` of its first part (commit 251050b) and the
+target scripts of its second (commit 381f712), on layouts byte-identical to
+those of runs `tsf_slice_route_14`, `tsf_fabric_route_16` and
+`tsf_top_route_21` (commits 3f0d711 and 70cc1f1; excerpts in
+`runs/signoff_*.txt` and `runs/signoff_checks.txt`, record of the layouts in
+`runs/third_pass.rst`). The clean run `signoff_clean_1` at c86af55 gave the
+same figures.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS (28 checks), fabric PASS (28), top PASS (29) | one `make signoff` from a clean checkout of c86af55 (`signoff_clean_1`) |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS (28 checks), fabric PASS (28), top PASS (29), each with `--release` | `make signoff` from a clean checkout of 251050b (`release_1`, part 1) |
 | Core clock, slow corner (SS, 0.63 V, 100 C) | 953.674 ps, 29/8 ps uncertainty, 5% OCV | slice setup +18.7 ps, hold +6.2 ps | whole sign-off of `tsf_slice_route_14` |
 | | | fabric setup +51.1 ps, hold +10.8 ps | whole sign-off of `tsf_fabric_route_16` |
 | | | top setup +83.4 ps, hold +21.7 ps (on the partitions' timing views) | whole sign-off of `tsf_top_route_21` |
@@ -69,22 +79,26 @@ and `tsf_top_route_21` (commits 3f0d711 and 70cc1f1; excerpts in
 | Placed and routed cells | about 111,500 in all | slice 45,170 (x4), fabric 21,504, top 8,371, taps and fill left out; 138,425 logic cells by sign-off's count of all levels | same runs |
 | Four-state reset (no control output unknown) | every level | passes on the RTL and the routed netlists of all three levels | `make check-reset-x RESET_X_ON="rtl netlist"` |
 | Scan shift through every chain | every level | passes on the placed netlists of all three levels, spare flops in the chains | `make check-scan-shift-*` |
-| Mutants | 26 of 30, 14 of 20 control | slice 28 and 15, fabric 27 and 17 (26 and 17 with the top-level bench alone, as at a release), top 30 and 17 | whole sign-offs; the fabric's release draw by `--only mutants` without its extra bench |
+| Mutants | 26 of 30, 14 of 20 control | slice 28 and 15, fabric 26 and 17 (the top-level bench alone, as a release counts), top 30 and 17 | whole sign-offs with `--release` |
 | Coverage | 90% of lines and branches | slice 99.1% and 98.7%, fabric 99.6% and 98.9%, top 99.1% and 98.6% | whole sign-offs |
 | Equivalence | netlist equal to RTL | routed netlists of all three levels proved | whole sign-offs |
 
-The respin (`doc/respin.rst`, `eco/README.rst`) was made on the layouts of
-that clean run (layout change `eco_final_1`, commit fff3f48; sign-off runs
-`signoff_respin_2` with the benches of commit 60451d1, `runs/fourth_pass.rst`):
+The respin (`doc/respin.rst`, `eco/README.rst`), from the release run: its
+layout changes, XORs and proofs in part 2 (commit 381f712), its whole
+sign-off runs and flat timing in part 3 (commit ee073f2), excerpts in
+`runs/signoff_tsf_slice-respin.txt`, `runs/signoff_tsf_top-respin.txt` and
+`runs/signoff_checks.txt`:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Gates per change | under 30, from the base's spare groups and kept flops | flag 11 (6 NOR2, 2 NAND2, 3 INV, the kept STATUS flop), switchover 12 (5 NOR2, 4 NAND2, 2 INV, 1 AO22) | `eco_final_1` (`make eco-tsf_slice`, `eco-tsf_top`) |
-| Nothing changed through M1 | no cell added, removed, resized or moved; layers through M1 identical | frozen check: 0 changes in placement, base layers, clock tree, pins, outline, ports, V0 and M1 at both levels; XOR: all 19 layers through M1 (and V1) identical at both levels | `signoff_respin_2`; `make eco-xor-tsf_slice`, `eco-xor-tsf_top` |
-| Equivalence with the patched RTL | proved | slice in two legs (patched RTL to its synthesis, that to the changed slice), top in one job | `make respin-equiv` |
-| Respin sign-off verdict | SIGNOFF PASS at each changed level | slice FAIL on its control mutant draw alone (13 of 20, at least 14 needed; 14 of 20 in two other runs), top FAIL on its levels check alone, which needs the slice's PASS (28 checks pass) | `signoff_respin_2` |
-| Respin timing | as the base | slice setup +19.2 ps, hold +4.6 ps; top setup +67.4 ps, hold +21.7 ps; drop 0.69% (slice) and 1.45% (top); top power 272.7 mW | same |
-| Flat timing of the respin | both modes, both corners | setup +33.2 ps, hold +11.5 ps; `tb_switch` fan-out +214.9 / +110.4 ps; flag paths +50.3 / +87.8 ps | `flat_timing_respin_1` (`make check-flat-timing-respin`) |
+| Gates per change | under 30, from the base's spare groups and kept flops | flag 11 (6 NOR2, 2 NAND2, 3 INV, the kept STATUS flop), switchover 12 (5 NOR2, 4 NAND2, 2 INV, 1 AO22) | `release_1` (`make eco-tsf_slice`, `eco-tsf_top`); the gate count stops the change when its limit is lowered to 11 |
+| Nets rerouted, longest new wire | (recorded) | slice 92 nets, 38.56 um; top 27 nets, 36.62 um | same |
+| Nothing changed through M1 | no cell added, removed, resized or moved; layers through M1 identical | frozen check: 0 changes in placement, base layers, clock tree, pins, outline, ports, V0 and M1 at both levels; XOR: all 19 layers through M1 identical at both levels, M2 to M6 (slice) and M2 to M7 (top) changed | `release_1`; `make eco-xor-tsf_slice`, `eco-xor-tsf_top` |
+| Equivalence with the patched RTL | proved | slice in two legs (patched RTL to its synthesis, that to the changed slice), top in one job; the base's netlists against the patched RTL not proved, as they must not be | `make respin-equiv`, `respin-equiv-bad` |
+| Respin sign-off verdict | SIGNOFF PASS at each changed level | slice PASS (29 checks), top PASS (30 checks, levels included); the fabric is the base's | `release_1`, part 3 |
+| Respin timing | as the base | slice setup +19.2 ps, hold +4.6 ps; top setup +67.4 ps, hold +21.7 ps; static drop 0.69% (slice) and 1.45% (top); power 59.6 mW (slice), 272.7 mW (block) | same |
+| Respin mutants | 26 of 30, 14 of 20 control | slice 28 and 14 (at the threshold), top 27 and 16 | same |
+| Flat timing of the respin | both modes, both corners | setup +33.2 ps, hold +11.5 ps; `tb_switch` fan-out +214.9 / +110.4 ps; flag paths +50.3 / +87.8 ps | `make check-flat-timing-respin` in `release_1` |
 
 ## Building and testing
 
@@ -158,29 +172,35 @@ and Python 3.
 
 ## Open items
 
-* Release 1.0 is not made. `make signoff` now runs the base levels with
-  `--release`, then the respin's layout changes, proofs and sign-off, then
-  the hand-off, but that whole run from a clean checkout has not been made.
-  The base levels passed `make signoff` without `--release`; the fabric's
-  release draws were measured with `--only coverage,mutants` on a
-  configuration without its extra bench (coverage passes, mutants 26 of 30
-  and 17 of 20; the four survivors change nothing at the block's ports,
-  `tb/README.rst`).
-* The respin's runs were made by hand, in the order of `make
-  respin-signoff`, on the layouts of the clean run, and its whole sign-off
-  runs with `--record` (`runs/fourth_pass.rst`). In run `signoff_respin_2`
-  the slice's control mutant draw caught 13 of 20 (at least 14 needed): the
-  mutant on `u_ingress.u_config.busy` was proved equivalent in two other
-  runs, once with 15 s of the 19 s of processor time that sign-off allows
-  that proof, and in this run, made beside a CI run, the proof was cut off
-  with no answer, so the mutant counted as a survivor. Two more base runs (`hold_off`, `jitter`) in the bench
-  caught no further mutant (`--only mutants`: 14 of 20), so the draw stands
-  at its threshold. The top's levels check failed only because of that
-  verdict.
-* The respin's sign-off bench holds ten runs that take about two minutes
-  together, because every switchover waits for a frame boundary, so a whole
-  respin run of the slice takes about an hour, most of it in gate-level
-  simulation and mutants.
+* The release run was not one uninterrupted `make signoff`: it stopped
+  twice and was carried on in the same checkout at two later commits, which
+  changed one make rule and the changed slice's bench list, and nothing that
+  the base's layouts or sign-off read (`runs/release_1.rst`).
+* The changed slice's control mutant draw stands at its threshold, 14 of 20.
+  One of its six survivors, `u_ingress.u_config.busy` stuck at 0 in
+  `request_ctx`, was proved equivalent in two earlier runs, once with 15 s
+  of the 19 s of processor time that sign-off gives that proof; in both
+  release parts, on a loaded machine, the proof was cut off and the mutant
+  counted as a survivor. The others (`u_ingress.u_placement.pointer` twice,
+  `u_egress.hold`, `u_ingress.u_buffer.entry_page`, the timebase's
+  `notice_seen`) survive in the base's draw too, where the base bench
+  catches 15 of 20; none has a better test yet.
+* The respin's sign-off bench takes about two and a half minutes at the
+  slice (eleven runs), because every switchover waits for a frame boundary,
+  so a whole respin run of the slice takes over an hour, most of it in
+  gate-level simulation and mutants.
+* The changed levels draw more power in sign-off than the base: the slice
+  59.6 mW against 56.3 mW (2.5 mW of it in the memories, 0.9 mW in the
+  cells), and the block 272.7 mW against 259.5 mW, which is four times the
+  slice's difference. The two workload runs measure different windows (the
+  respin's 1.47 us after a frame-timed arm, the base's 1.95 us), and the
+  difference was not traced further.
+* The patched testbench was not run in the four-state simulator, and the
+  layout change's record (`eco.json`) holds no hashes of the scripts that
+  made it.
+* The top's GDS holds a layer that the kit's layer map does not name (31/0,
+  the channels' soft placement blockages); the XOR takes it only where both
+  files hold the same shapes on it, as they do here.
 * Cell counts are well over the plan's estimates at the slice (30,970 against
   21,000 at CONTEXTS = 32, the nearest of 32 to 64), and under them at the
   fabric and top. Nothing was padded or cut (specification, Sizes).
