@@ -20,6 +20,7 @@ all: layout
 -include tests/scan_shift/scan_shift.mk
 -include scripts/flat_timing/flat_timing.mk
 -include scripts/handoff/handoff.mk
+-include scripts/drc/drc.mk
 
 # Continuous integration
 ci:
