@@ -616,7 +616,9 @@ SLVT cells, routed        ``make target-slvt-*``                      2,158 / 67
 Spare area, 2% of cells   0.02 x (7,663 / 3,246 / 1,014) um2          153 / 65 /
                                                                       20 um2
 Spare area, routed        ``make target-spares-*``: share of the      2.28% / 2.32%
-                          level's cell area                           / 11.43%
+                          level's cell area (top in run               / 11.43%
+                          tsf_top_route_20; 10.69% of the 1,084 um2
+                          of the final tsf_top_route_21)
 ========================  ==========================================  ==============
 
 The slice came out 53% over the plan's cell area, since its per-context

@@ -14,7 +14,8 @@ Spare groups
 ``flow/spares.tcl`` places the groups after global placement, before the
 scan chains are stitched (specification, Respin provisions), and
 ``flow/spare_stubs.tcl`` gives every spare gate output a V1 via and an M2
-stub in the route stage. Figures of the final layouts, from
+stub in the route stage. Figures of the final layouts (``tsf_slice_route_14``,
+``tsf_fabric_route_16`` and ``tsf_top_route_21``), from
 ``make target-spares-*`` and the route stage's count of stubs:
 
 ==========  ======  =======  ================  =========  =========================
@@ -23,8 +24,12 @@ Level       Groups  Share    Worst reach       With clk   Gate outputs with thei
 ==========  ======  =======  ================  =========  =========================
 tsf_slice   68      2.28%    16.63 um          68         916 of 944
 tsf_fabric  34      2.32%    16.79 um          25         463 of 464
-tsf_top     146     11.43%   16.47 um          6          1,168 of 1,168
+tsf_top     146     10.69%   16.47 um          6          1,168 of 1,168
 ==========  ======  =======  ================  =========  =========================
+
+The top's share was 11.43% in ``tsf_top_route_20``. The same 115.9 um2 of
+spare cells stand in both runs, and the hold repair of ``tsf_top_route_21``
+grew the top's own cells from 1,014 to 1,084 um2.
 
 Decisions, each from a run:
 
