@@ -136,8 +136,8 @@ RESPIN_SIGNOFF_VECTORS = $(foreach run,$(RESPIN_SIGNOFF_RUNS),$(RESPIN_VECTORS)/
 respin-signoff:
 	$(MAKE) $(RESPIN_SIGNOFF_VECTORS)
 	$(MAKE) eco-xor-tsf_slice eco-xor-tsf_top eco-xor-bad eco-gate-limit-bad respin-equiv respin-equiv-bad respin-equiv-bad-tsf_slice
-	signoff run signoff/respin/tsf_slice.toml
-	signoff run signoff/respin/tsf_top.toml
+	signoff run signoff/respin/tsf_slice.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/respin/tsf_top.toml $(SIGNOFF_FLAGS)
 	$(MAKE) check-flat-timing-respin
 
 # Bad input of the gate count: the slice's change, which takes 11 gates, must
