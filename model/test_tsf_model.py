@@ -210,6 +210,19 @@ def test_swap_with_an_unassigned_step_lets_the_early_cell_wait():
     assert [e.time for e in block.egress] == [m.egress_time(T0, boundary, 200)]
 
 
+@pytest.mark.parametrize("offset, placed", [(-6, False), (-5, True), (-4, True), (100, True)])
+def test_new_context_cell_decided_in_b_minus_1_goes_by_the_new_page(offset, placed):
+    block = switched()
+    assign(block, 0, 9, [7], 1, tag=9, page=0)
+    arm(block)
+    boundary = block.switch.boundary
+    cell(block, T0 + (boundary - 1) * m.PERIOD + offset, 0, 9, 0)
+    block.run(T0 + (boundary + 2) * m.PERIOD)
+    assert block.counter(0, "OVERRUNS", 9) == (0 if placed else 1)
+    expected = [(9, m.egress_time(T0, boundary, 7))] if placed else []
+    assert [(e.cell.ctx, e.time) for e in block.egress] == expected
+
+
 def test_page_error_from_a_calendar_entry_with_no_owner():
     block = switched(ctx=12, slots=(30,), out=2, tag=12, calendar=[(0, 60, 3)])
     assign(block, 0, 12, [60], 3, tag=12, page=0)

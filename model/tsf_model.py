@@ -408,14 +408,11 @@ class Block:
         slice_ = self.slices[port]
         old_slot = slice_.pointer[ctx][switch.old]
         if old_slot is None:
-            if time < self.t0 + PERIOD * (switch.boundary - 1):
+            # A cell that comes after the closing of slot 255 of B - 2 is decided in B - 1, with
+            # the notice known, so it goes by the new page
+            if time <= close_time(self.t0, switch.boundary - 2, SLOTS - 1):
                 return switch.old
-            if time >= self.t0 + PERIOD * switch.boundary - 2 * CLOSE_LEAD:
-                return switch.new
-            raise ModelError(f"port {port} context {ctx}: cell in the period before the boundary, "
-                             f"with no old-page pointer")
-        target = self._target_period(time, old_slot)
-        if target < switch.boundary:
+        elif self._target_period(time, old_slot) < switch.boundary:
             return switch.old
         new_slot = slice_.pointer[ctx][switch.new]
         if new_slot is None:
