@@ -354,6 +354,26 @@ module tsf_tb;
     end
   endtask
 
+  // Egress outputs hold from the falling edge, where they are checked, to the next rising edge
+  logic [263:0] egress_at_fall [4];
+
+  always @(negedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      egress_at_fall[p] = {egr_valid[p], egr_first[p], egr_ctx[p], egr_data[p]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (judging) begin
+      for (int p = 0; p < 4; p++) begin
+        if ({egr_valid[p], egr_first[p], egr_ctx[p], egr_data[p]} !== egress_at_fall[p]) begin
+          report($sformatf("port %0d: egress outputs change before the rising edge (valid %b label %h)", p,
+                           egr_valid[p], egr_data[p][31:0]));
+        end
+      end
+    end
+  end
+
   // Ring driver and monitor, one ring_clk cycle at a time
   int ring_next = 1;
   int ring_last_sent = -100;
