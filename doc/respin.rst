@@ -476,3 +476,64 @@ the page cycles and the flag's cycle were seen once in a simulation with
 monitors added to a copy of the RTL (slices locked from port cycle 4, the
 fabric from 5, every page flipped at port cycle 0, the flag high from
 2s + 17). The respin cases run in Verilator only.
+
+Sign-off bench
+~~~~~~~~~~~~~~
+
+Sign-off allows twelve runs in a bench, and the base's bench already uses
+twelve. Here every base run is played in its frame-timed form, where each
+switchover waits up to a frame, so most runs take 250,000 to 400,000 cycles
+instead of 10,000 to 20,000. The changed levels' sign-off benches therefore
+hold the three respin cases and only the base runs that catch mutants which
+the others miss. ``RESPIN_SIGNOFF_RUNS`` in ``eco/eco.mk`` makes their
+vectors.
+
+==========  ==============================================================
+Level       Base runs in the sign-off bench
+==========  ==============================================================
+Top         ``switchover``, ``switch_faults``, ``traffic``, ``placement``,
+            ``errors``, ``ring``, ``jitter``, ``reset_release``,
+            ``workload``
+Slice       ``switchover``, ``switch_faults``, ``traffic``, ``placement``,
+            ``errors``, ``ring``, ``reset_core``, ``jitter``, ``workload``
+==========  ==============================================================
+
+In the release run the changed top's draw kept three mutants that the base
+bench catches, because the runs that catch them in the base were left out.
+We made each by hand in a copy of the patched RTL and ran it on the patched
+bench:
+
+============================================  ===============  ================================
+Mutant                                        Base run         Caught here by
+============================================  ===============  ================================
+Top reset synchronizer's first stage stuck    ``hold_off``     ``reset_release``: top
+at 1 (core reset released a cycle early)                       ``STATUS`` reads 0x0009 where
+                                                               0x0001 is due
+Fabric's ring reset never asserted            ``reset_ring``   ``reset_release``: a response
+(``ring_rst_n`` stuck at 1)                                    from before the ring reset
+                                                               comes out after it
+Closing prefetch read even when a cell of     ``jitter``       ``jitter``: a context counter
+the window fills the slot (``!earlier_fill``                   of slice 0 is off at the
+stuck at 1)                                                    closing reads
+============================================  ===============  ================================
+
+``reset_release`` is a short case with no traffic and no switchover. The
+base plays it after ``idle``, from cycle 6,000 to 8,320. The respin plays
+it as a run of its own, which keeps the same start cycle and so spends its
+first 6,000 cycles in reset. It stands in for ``hold_off`` and
+``reset_ring``, whose frame-timed forms take about 266,000 cycles each.
+``jitter`` has no such short form, because the prefetch needs cells placed
+around a closing and every run with traffic first arms a switchover. It is
+taken at the slice too, since the mutant lies in the slice's RTL. The slice
+also takes ``reset_core``, which catches a lost reset of the
+placement's ``underrun_wait``. In the release's draws no other mutant was
+caught by the base bench and missed by a changed level's bench, apart from
+the slice's ``u_ingress.u_config.busy`` mutant, which the base's draw proved
+equivalent and the respin's counted as a survivor when its proof was cut
+off. The respin's sign-off mutant checks were not run again with these
+benches, because each takes over an hour.
+
+The two runs add about 14 s to each bench on one thread (``respin-bench``
+at commit 03e34ba: ``jitter`` 13.1 s, and ``reset_release``, which that
+target does not play, 0.2 s run on the same bench by hand). Every run of
+``respin-bench`` passed, and so did ``reset_release``.

@@ -127,7 +127,7 @@ include $(PROJECT_DIR)/tools/respin_equiv.mk
 # whole run of each changed level (the slice first, since the top's levels
 # check reads its verdict), and flat timing of the changed chip. The fabric is
 # the base's, signed off with the base.
-RESPIN_SIGNOFF_RUNS = $(RESPIN_CASES) switchover switch_faults traffic placement errors ring reset_core workload
+RESPIN_SIGNOFF_RUNS = $(RESPIN_CASES) switchover switch_faults traffic placement errors ring reset_core jitter reset_release workload
 RESPIN_SIGNOFF_VECTORS = $(foreach run,$(RESPIN_SIGNOFF_RUNS),$(RESPIN_VECTORS)/$(run)_control.hex)
 
 # The vectors are made from the recipe, since the respin's runs and folders
