@@ -536,4 +536,8 @@ benches, because each takes over an hour.
 The two runs add about 14 s to each bench on one thread (``respin-bench``
 at commit 03e34ba: ``jitter`` 13.1 s, and ``reset_release``, which that
 target does not play, 0.2 s run on the same bench by hand). Every run of
-``respin-bench`` passed, and so did ``reset_release``.
+``respin-bench`` passed, and so did ``reset_release``. Sign-off's design and
+bench checks pass on both changed levels with these lists (``--only
+design,bench`` at commit e37e163), with 124 s of simulation at the top and
+136 s at the slice. The release run measured 140 s and 159 s for the shorter
+lists on a more loaded machine, so the two figures do not compare directly.
