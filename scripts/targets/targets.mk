@@ -146,6 +146,44 @@ targets: target-idle-power-$(1)
 endef
 $(foreach level,tsf_slice tsf_fabric tsf_top,$(eval $(call target_idle_power,$(level))))
 
+# Power of the respin against the base on the same activity
+# The changed slice runs in the block beside the base's top and fabric, since the changed top
+# holds every switchover to a frame boundary and the base's workload run would then switch none.
+# Both dumps thus come from the base's vectors and window, each with its own routed netlists.
+RESPIN_POWER_BUILD := $(TARGETS_BUILD)/power_respin
+RESPIN_POWER_LAYOUT := build/respin/tsf_slice
+RESPIN_POWER_JOBS ?= 2
+RESPIN_POWER_BASE = POWER_BUILD=$(POWER_BUILD) TARGETS_STAGE=routed
+RESPIN_POWER_CHANGED = POWER_BUILD=$(RESPIN_POWER_BUILD) TARGETS_STAGE=routed \
+  POWER_NETLIST_tsf_slice=$(RESPIN_POWER_LAYOUT)/tsf_slice.v POWER_SPEF_tsf_slice=$(RESPIN_POWER_LAYOUT)/tsf_slice.spef
+respin_power_measure = $(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/respin_power.py measure --level tsf_slice \
+  --folder $(1) --netlist $(2) --spef $(3) --sdc constraints/tsf_slice.func.sdc \
+  --scope $(POWER_SCOPES_tsf_slice) --lefs $(POWER_LEFS) --libs $(POWER_CELL_LIBS) $(POWER_MACRO_LIBS) \
+  --timer '$(POWER_TIMER)' --jobs $(RESPIN_POWER_JOBS) --eco-report $(RESPIN_POWER_LAYOUT)/eco_report.txt --output $(4)
+
+# Each revision's sessions are made in a make of their own, with that revision's dump and netlists.
+$(RESPIN_POWER_BUILD)/base/tsf_slice.json $(RESPIN_POWER_BUILD)/respin/tsf_slice.json: $(POWER_BUILD)/workload.vcd \
+  $(TARGETS_SCRIPTS)/respin_power.py $(TARGETS_SCRIPTS)/respin_power.tcl
+	$(call respin_power_measure,$(POWER_BUILD),$(POWER_NETLIST_tsf_slice),$(POWER_SPEF_tsf_slice),$(@D))
+
+.PHONY: power-respin power-respin-bad
+power-respin:
+	$(MAKE) $(RESPIN_POWER_BUILD)/base/tsf_slice.json $(RESPIN_POWER_BASE)
+	$(MAKE) $(RESPIN_POWER_BUILD)/respin/tsf_slice.json $(RESPIN_POWER_CHANGED)
+	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/respin_power.py compare --level tsf_slice --base $(RESPIN_POWER_BUILD)/base \
+	  --respin $(RESPIN_POWER_BUILD)/respin --limits signoff/tsf_slice.limits.toml \
+	  --eco-report $(RESPIN_POWER_LAYOUT)/eco_report.txt | tee $(RESPIN_POWER_BUILD)/table.txt
+
+# Without the changed slice's parasitics the comparison must stop.
+power-respin-bad:
+	@mkdir -p $(TARGETS_BUILD)/bad
+	@$(call respin_power_measure,$(RESPIN_POWER_BUILD),$(RESPIN_POWER_LAYOUT)/tsf_slice.v,\
+	  $(TARGETS_BUILD)/bad/respin_power/tsf_slice.spef,$(TARGETS_BUILD)/bad/respin_power) \
+	  > $(TARGETS_BUILD)/bad/respin_power.log 2>&1; status=$$?; cat $(TARGETS_BUILD)/bad/respin_power.log; \
+	  if [ $$status -eq 2 ] && grep -q "tsf_slice.spef is missing" $(TARGETS_BUILD)/bad/respin_power.log; then \
+	  echo "bad input: respin_power stops without the parasitics, as it must"; \
+	  else echo "bad input: respin_power gave exit $$status without the parasitics, not 2"; exit 1; fi
+
 # Each check must fail on its bad input: exit 1, not 0 and not 2.
 # $(call target_must_fail,NAME,COMMAND)
 define target_must_fail

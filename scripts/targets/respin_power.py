@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+"""Power of the base and the respin in one workload window, and where the two differ."""
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import tomllib
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+from idle_power import GROUPS, NUMBER, check_parasitics, check_sources, corner, spef_nets, table, window
+from layout_data import CannotRun, read_text, run
+
+RUN = "workload"
+LEAST_ANNOTATED_PCT = 95.0
+SHOWN = 8
+
+
+def groups_of(text, log):
+    """Totals of report_power by group, in W, and the memories' own rows."""
+    vcd = re.search(r"^vcd\s+(\d+)$", text, re.M)
+    missing = re.search(r"^unannotated\s+(\d+)$", text, re.M)
+    if not vcd or not missing:
+        raise CannotRun(f"no activity annotation in {log}")
+    annotated = 100 * int(vcd.group(1)) / (int(vcd.group(1)) + int(missing.group(1)))
+    if annotated < LEAST_ANNOTATED_PCT:
+        raise CannotRun(f"only {annotated:.1f}% of the pins have activity; see {log}")
+    groups = {}
+    for group in GROUPS:
+        row = re.search(rf"^{group}\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s", text, re.M)
+        if not row:
+            raise CannotRun(f"the power report in {log} has no row {group}")
+        groups[group] = [float(value) for value in row.groups()]
+    return groups, table(text, "MEMORY"), annotated
+
+
+def instances_of(path):
+    """{instance: (cell, total W)} from a session's table."""
+    rows = {}
+    for line in read_text(path).splitlines()[1:]:
+        fields = line.split("\t")
+        if len(fields) != 6:
+            raise CannotRun(f"{path} has a short row: {line}")
+        rows[fields[0]] = (fields[1], float(fields[5]))
+    if not rows:
+        raise CannotRun(f"{path} has no instances")
+    return rows
+
+
+def measure(args):
+    """One session per instance of the level on one revision's dump."""
+    spefs = [tuple(item.split("=", 1)) if "=" in item else ("-", item) for item in args.spef]
+    for path in args.netlist + [args.sdc] + args.lefs + args.libs + [spef for _, spef in spefs]:
+        if not Path(path).is_file():
+            raise CannotRun(f"{path} is missing")
+    start, end, vcd = window(args.folder, RUN)
+    check_sources(args.folder, args.netlist)
+    process, volts, degrees = corner(args.libs)
+    nets = {spef: spef_nets(spef)[1] for _, spef in spefs}
+    nets_of_change = eco_changes(args.eco_report)[1] if args.eco_report else []
+    args.output.mkdir(parents=True, exist_ok=True)
+
+    def session(scope):
+        instance = scope.rsplit("/", 1)[-1]
+        log = args.output / f"{args.level}.{instance}.power.log"
+        environment = dict(os.environ, POWER_LEFS=" ".join(args.lefs), POWER_LIBS=" ".join(args.libs),
+                           POWER_NETLISTS=" ".join(args.netlist), POWER_LEVEL=args.level, POWER_SDC=args.sdc,
+                           POWER_SCOPE=scope, POWER_OUT=str(log.with_suffix("")),
+                           POWER_SPEFS=" ".join(f"{place} {spef}" for place, spef in spefs),
+                           POWER_WINDOWS=f"{RUN} {vcd}", POWER_NETS=" ".join(nets_of_change))
+        with open(log, "w") as stream:
+            status = subprocess.run(shlex.split(args.timer) + [args.script], env=environment,
+                                    stdout=stream, stderr=subprocess.STDOUT).returncode
+        text = log.read_text()
+        check_parasitics(text, spefs, log)
+        error = re.search(r"^(\[ERROR.*|Error.*)$", text, re.M)
+        if status != 0 or error or "POWER INSTANCES" not in text:
+            raise CannotRun(f"the power session of {scope} failed "
+                            f"({error.group(1) if error else f'exit {status}'}); see {log}")
+        part = re.search(rf"^POWER WINDOW {RUN}$(.*?^POWER END {RUN})$", text, re.M | re.S)
+        if not part:
+            raise CannotRun(f"no {RUN} window in {log}")
+        groups, memories, annotated = groups_of(part.group(1), log)
+        drivers = sorted(set(re.findall(r"^POWER DRIVER \S+ (\S+)$", text, re.M)) - {"-"})
+        return instance, {"groups": groups, "memories": {name: row for name, row in memories.items()},
+                          "annotated": annotated, "instances": str(log.with_suffix("")) + ".instances.tsv",
+                          "drivers": drivers}
+
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        sessions = dict(pool.map(session, args.scope))
+    summary = {"level": args.level, "netlists": args.netlist, "parasitics": nets, "window_ns": [start, end],
+               "vcd": str(vcd), "corner": [process, volts, degrees], "sessions": sessions}
+    (args.output / f"{args.level}.json").write_text(json.dumps(summary, indent=1) + "\n")
+    print(f"{args.level}: {' '.join(args.netlist)}, {RUN} window {start:.1f} to {end:.1f} ns, corner {process} "
+          f"{volts:.2f} V {degrees:g} C, {len(sessions)} sessions in {args.output}")
+    return True
+
+
+def eco_changes(path):
+    """Spare gates and the flops that the layout change took, and the nets that it rerouted."""
+    text = read_text(path)
+    gates = re.findall(r"^\w+\s+\w+\s+(spare_\S+)\s+[\d.]+$", text, re.M)
+    flops = re.findall(r"^flag register: (\S+),", text, re.M)
+    nets = re.findall(r"^  (\S+)\s+[\d.]+ um$", text, re.M)
+    if not gates:
+        raise CannotRun(f"{path} lists no spare gates")
+    return gates + flops, nets
+
+
+def compare(args):
+    """Both revisions' sessions side by side, per instance of the level and on average."""
+    runs = {}
+    for name, folder in (("base", args.base), ("respin", args.respin)):
+        runs[name] = json.loads(read_text(folder / f"{args.level}.json"))
+    if runs["base"]["window_ns"] != runs["respin"]["window_ns"]:
+        raise CannotRun(f"the two dumps cover different windows: {runs['base']['window_ns']} and "
+                        f"{runs['respin']['window_ns']} ns")
+    if runs["base"]["corner"] != runs["respin"]["corner"]:
+        raise CannotRun("the two revisions were measured at different corners")
+    if set(runs["base"]["sessions"]) != set(runs["respin"]["sessions"]):
+        raise CannotRun("the two revisions were measured on different instances")
+    stated = tomllib.loads(read_text(args.limits)).get("power", {}).get("macro_mw", {})
+    changed = eco_changes(args.eco_report)[0]
+
+    start, end = runs["base"]["window_ns"]
+    print(f"{args.level}, {RUN} window {start:.1f} to {end:.1f} ns, corner {' '.join(map(str, runs['base']['corner']))}")
+    for name, result in runs.items():
+        print(f"  {name}: {' '.join(result['netlists'])}")
+    print(f"{'instance':<10} {'base mW':>9} {'respin mW':>9} {'diff mW':>8} {'memories':>9} {'cells':>9} "
+          f"{'clock':>9} {'spares':>9} {'rerouted':>9}")
+    totals = []
+    largest = {}
+    for instance in sorted(runs["base"]["sessions"]):
+        figures = {}
+        for name, result in runs.items():
+            session = result["sessions"][instance]
+            rows = instances_of(session["instances"])
+            memories = sum(row[3] for row in session["memories"].values())
+            macro_mw = 0.0
+            for memory in session["memories"]:
+                cell = rows.get(memory, ("?",))[0]
+                if cell not in stated:
+                    raise CannotRun(f"no stated power for the memory {memory} ({cell}) in {args.limits}")
+                macro_mw += stated[cell]
+            cells = session["groups"]["Total"][3] - memories
+            figures[name] = {"total": 1e3 * (cells + memories) + macro_mw, "memories": 1e3 * memories + macro_mw,
+                             "cells": 1e3 * cells, "clock": 1e3 * session["groups"]["Clock"][3],
+                             "rows": rows}
+        base, respin = figures["base"], figures["respin"]
+        if set(base["rows"]) != set(respin["rows"]):
+            raise CannotRun(f"the two netlists of {instance} do not hold the same instances")
+        delta = {key: respin[key] - base[key] for key in ("total", "memories", "cells", "clock")}
+        spares = 1e3 * sum(respin["rows"][gate][1] - base["rows"][gate][1] for gate in changed)
+        drivers = set(runs["respin"]["sessions"][instance].get("drivers", [])) - set(changed)
+        drivers = 1e3 * sum(respin["rows"][row][1] - base["rows"][row][1] for row in drivers)
+        for row, (cell, power) in respin["rows"].items():
+            largest[row] = largest.get(row, 0.0) + 1e3 * (power - base["rows"][row][1]) / len(runs["base"]["sessions"])
+        totals.append((base["total"], respin["total"], delta, spares, drivers))
+        print(f"{instance:<10} {base['total']:>9.4f} {respin['total']:>9.4f} {delta['total']:>+8.4f} "
+              f"{delta['memories']:>+9.4f} {delta['cells']:>+9.4f} {delta['clock']:>+9.4f} {spares:>+9.4f} "
+              f"{drivers:>+9.4f}")
+    count = len(totals)
+    mean = [sum(row[index] for row in totals) / count for index in (0, 1)]
+    mean_delta = {key: sum(row[2][key] for row in totals) / count for key in ("total", "memories", "cells", "clock")}
+    mean_spares = sum(row[3] for row in totals) / count
+    mean_drivers = sum(row[4] for row in totals) / count
+    print(f"{'mean':<10} {mean[0]:>9.4f} {mean[1]:>9.4f} {mean_delta['total']:>+8.4f} {mean_delta['memories']:>+9.4f} "
+          f"{mean_delta['cells']:>+9.4f} {mean_delta['clock']:>+9.4f} {mean_spares:>+9.4f} {mean_drivers:>+9.4f}")
+    print(f"largest differences per instance of the level, mean of {count} (mW):")
+    for row, value in sorted(largest.items(), key=lambda item: -abs(item[1]))[:SHOWN]:
+        mark = " (changed)" if row in changed else ""
+        print(f"  {row:<60} {value:>+10.5f}{mark}")
+    print(f"RESPIN POWER {args.level}: base {mean[0]:.3f} mW, respin {mean[1]:.3f} mW, difference "
+          f"{mean_delta['total']:+.4f} mW, of it memories {mean_delta['memories']:+.4f}, cells {mean_delta['cells']:+.4f}, "
+          f"changed gates {mean_spares:+.4f}, drivers of rerouted nets {mean_drivers:+.4f}")
+    return True
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    steps = parser.add_subparsers(dest="step", required=True)
+    one = steps.add_parser("measure", help="sessions of one revision")
+    one.add_argument("--folder", required=True, type=Path, help="log and dump of the workload run")
+    one.add_argument("--level", required=True)
+    one.add_argument("--netlist", nargs="+", required=True, help="the level's netlist, then any of its partitions")
+    one.add_argument("--spef", nargs="+", required=True, metavar="[INSTANCE=]FILE")
+    one.add_argument("--sdc", required=True)
+    one.add_argument("--scope", nargs="+", required=True, help="instances of the level in the dump")
+    one.add_argument("--lefs", nargs="+", required=True)
+    one.add_argument("--libs", nargs="+", required=True, help="Liberty of one corner, cells and memories")
+    one.add_argument("--timer", required=True, help="command that runs the power script")
+    one.add_argument("--output", required=True, type=Path)
+    one.add_argument("--jobs", type=int, default=1)
+    one.add_argument("--eco-report", help="the layout change report, whose rerouted nets get their drivers named")
+    one.add_argument("--script", default=str(Path(__file__).with_name("respin_power.tcl")))
+    both = steps.add_parser("compare", help="table of both revisions")
+    both.add_argument("--level", required=True)
+    both.add_argument("--base", required=True, type=Path)
+    both.add_argument("--respin", required=True, type=Path)
+    both.add_argument("--limits", required=True, help="the level's limits, with the memories' stated power")
+    both.add_argument("--eco-report", required=True, help="the respin's layout change report of the level")
+    args = parser.parse_args()
+    return measure(args) if args.step == "measure" else compare(args)
+
+
+if __name__ == "__main__":
+    run(main)
