@@ -17,6 +17,9 @@ from layout_data import CannotRun, read_text, run
 RUN = "workload"
 LEAST_ANNOTATED_PCT = 95.0
 SHOWN = 8
+PERIOD_NS = 0.953674
+FLAG_READ = re.compile(r"^ERROR cycle (\d+): ring request \d+ \(node [4-7] address 0001\) "
+                       r"answered data ([0-9a-f]{4}), expected ([0-9a-f]{4}) \(mask ffff\)$")
 
 
 def groups_of(text, log):
@@ -35,6 +38,35 @@ def groups_of(text, log):
             raise CannotRun(f"the power report in {log} has no row {group}")
         groups[group] = [float(value) for value in row.groups()]
     return groups, table(text, "MEMORY"), annotated
+
+
+def flag_window(folder):
+    """The window of a changed slice's run of the base bench, which may fail only where a slice
+    STATUS read returns the missed-replay flag (bit 15) that the base does not have, after the window."""
+    log = read_text(folder / f"{RUN}.log")
+    errors = [line for line in log.splitlines() if line.startswith("ERROR")]
+    failed = re.search(r"^BENCH FAIL (\d+) errors", log, re.M)
+    if not failed or int(failed.group(1)) != len(errors) or re.search(r"%Error|Assertion failed", log):
+        raise CannotRun(f"the {RUN} run ended neither in BENCH PASS nor in counted errors; see {folder / f'{RUN}.log'}")
+    figures = dict(re.findall(r"^FIGURE (window_from_ns|window_to_ns) (\S+)$", log, re.M))
+    if len(figures) != 2:
+        raise CannotRun(f"the {RUN} run printed no window")
+    start, end = float(figures["window_from_ns"]), float(figures["window_to_ns"])
+    for line in errors:
+        found = FLAG_READ.match(line)
+        if not found or int(found.group(2), 16) != int(found.group(3), 16) | 0x8000 \
+                or int(found.group(1)) * PERIOD_NS < end:
+            raise CannotRun(f"the {RUN} run fails on more than the flag, or inside the window: {line}")
+    dump = read_text(folder / f"{RUN}_dump.log")
+    dumped = re.findall(r"^POWER WINDOW (from|to) (\S+) ns$", dump, re.M)
+    if [(edge, float(value)) for edge, value in dumped] != [("from", start), ("to", end)]:
+        raise CannotRun(f"the dump of the {RUN} run does not cover {start} to {end} ns")
+    vcd = folder / f"{RUN}.vcd"
+    if not vcd.is_file():
+        raise CannotRun(f"{vcd} is missing")
+    print(f"{RUN} run: {len(errors)} slice STATUS reads with the flag set, the first at cycle "
+          f"{FLAG_READ.match(errors[0]).group(1) if errors else '-'}, after the window")
+    return start, end, vcd
 
 
 def instances_of(path):
@@ -56,7 +88,7 @@ def measure(args):
     for path in args.netlist + [args.sdc] + args.lefs + args.libs + [spef for _, spef in spefs]:
         if not Path(path).is_file():
             raise CannotRun(f"{path} is missing")
-    start, end, vcd = window(args.folder, RUN)
+    start, end, vcd = flag_window(args.folder) if args.flag_reads else window(args.folder, RUN)
     check_sources(args.folder, args.netlist)
     process, volts, degrees = corner(args.libs)
     nets = {spef: spef_nets(spef)[1] for _, spef in spefs}
@@ -129,8 +161,10 @@ def compare(args):
     print(f"{args.level}, {RUN} window {start:.1f} to {end:.1f} ns, corner {' '.join(map(str, runs['base']['corner']))}")
     for name, result in runs.items():
         print(f"  {name}: {' '.join(result['netlists'])}")
-    print(f"{'instance':<10} {'base mW':>9} {'respin mW':>9} {'diff mW':>8} {'memories':>9} {'cells':>9} "
-          f"{'clock':>9} {'spares':>9} {'rerouted':>9}")
+    print("differences in uW: all, memories, cells, clock network, the change's gates and flops, drivers of "
+          "rerouted nets")
+    print(f"{'instance':<10} {'base mW':>9} {'respin mW':>9} {'all':>9} {'memories':>9} {'cells':>9} "
+          f"{'clock':>9} {'change':>9} {'rerouted':>9}")
     totals = []
     largest = {}
     for instance in sorted(runs["base"]["sessions"]):
@@ -152,30 +186,31 @@ def compare(args):
         base, respin = figures["base"], figures["respin"]
         if set(base["rows"]) != set(respin["rows"]):
             raise CannotRun(f"the two netlists of {instance} do not hold the same instances")
-        delta = {key: respin[key] - base[key] for key in ("total", "memories", "cells", "clock")}
-        spares = 1e3 * sum(respin["rows"][gate][1] - base["rows"][gate][1] for gate in changed)
+        delta = {key: 1e3 * (respin[key] - base[key]) for key in ("total", "memories", "cells", "clock")}
+        spares = 1e6 * sum(respin["rows"][gate][1] - base["rows"][gate][1] for gate in changed)
         drivers = set(runs["respin"]["sessions"][instance].get("drivers", [])) - set(changed)
-        drivers = 1e3 * sum(respin["rows"][row][1] - base["rows"][row][1] for row in drivers)
+        drivers = 1e6 * sum(respin["rows"][row][1] - base["rows"][row][1] for row in drivers)
         for row, (cell, power) in respin["rows"].items():
-            largest[row] = largest.get(row, 0.0) + 1e3 * (power - base["rows"][row][1]) / len(runs["base"]["sessions"])
+            largest[row] = largest.get(row, 0.0) + 1e6 * (power - base["rows"][row][1]) / len(runs["base"]["sessions"])
         totals.append((base["total"], respin["total"], delta, spares, drivers))
-        print(f"{instance:<10} {base['total']:>9.4f} {respin['total']:>9.4f} {delta['total']:>+8.4f} "
-              f"{delta['memories']:>+9.4f} {delta['cells']:>+9.4f} {delta['clock']:>+9.4f} {spares:>+9.4f} "
-              f"{drivers:>+9.4f}")
+        print(f"{instance:<10} {base['total']:>9.4f} {respin['total']:>9.4f} {delta['total']:>+9.2f} "
+              f"{delta['memories']:>+9.2f} {delta['cells']:>+9.2f} {delta['clock']:>+9.2f} {spares:>+9.4f} "
+              f"{drivers:>+9.2f}")
     count = len(totals)
     mean = [sum(row[index] for row in totals) / count for index in (0, 1)]
     mean_delta = {key: sum(row[2][key] for row in totals) / count for key in ("total", "memories", "cells", "clock")}
     mean_spares = sum(row[3] for row in totals) / count
     mean_drivers = sum(row[4] for row in totals) / count
-    print(f"{'mean':<10} {mean[0]:>9.4f} {mean[1]:>9.4f} {mean_delta['total']:>+8.4f} {mean_delta['memories']:>+9.4f} "
-          f"{mean_delta['cells']:>+9.4f} {mean_delta['clock']:>+9.4f} {mean_spares:>+9.4f} {mean_drivers:>+9.4f}")
-    print(f"largest differences per instance of the level, mean of {count} (mW):")
+    print(f"{'mean':<10} {mean[0]:>9.4f} {mean[1]:>9.4f} {mean_delta['total']:>+9.2f} {mean_delta['memories']:>+9.2f} "
+          f"{mean_delta['cells']:>+9.2f} {mean_delta['clock']:>+9.2f} {mean_spares:>+9.4f} {mean_drivers:>+9.2f}")
+    print(f"largest differences per instance of the level, mean of {count} (uW):")
     for row, value in sorted(largest.items(), key=lambda item: -abs(item[1]))[:SHOWN]:
         mark = " (changed)" if row in changed else ""
-        print(f"  {row:<60} {value:>+10.5f}{mark}")
-    print(f"RESPIN POWER {args.level}: base {mean[0]:.3f} mW, respin {mean[1]:.3f} mW, difference "
-          f"{mean_delta['total']:+.4f} mW, of it memories {mean_delta['memories']:+.4f}, cells {mean_delta['cells']:+.4f}, "
-          f"changed gates {mean_spares:+.4f}, drivers of rerouted nets {mean_drivers:+.4f}")
+        print(f"  {row:<60} {value:>+9.3f}{mark}")
+    print(f"RESPIN POWER {args.level}: base {mean[0]:.4f} mW, respin {mean[1]:.4f} mW, difference "
+          f"{mean_delta['total']:+.2f} uW, of it memories {mean_delta['memories']:+.2f} uW, cells "
+          f"{mean_delta['cells']:+.2f} uW, the change's gates and flops {mean_spares:+.4f} uW, drivers of rerouted "
+          f"nets {mean_drivers:+.2f} uW")
     return True
 
 
@@ -194,6 +229,8 @@ def main():
     one.add_argument("--timer", required=True, help="command that runs the power script")
     one.add_argument("--output", required=True, type=Path)
     one.add_argument("--jobs", type=int, default=1)
+    one.add_argument("--flag-reads", action="store_true",
+                     help="a changed slice under the base bench: pass its reads of the missed-replay flag")
     one.add_argument("--eco-report", help="the layout change report, whose rerouted nets get their drivers named")
     one.add_argument("--script", default=str(Path(__file__).with_name("respin_power.tcl")))
     both = steps.add_parser("compare", help="table of both revisions")

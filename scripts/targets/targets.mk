@@ -154,14 +154,17 @@ RESPIN_POWER_BUILD := $(TARGETS_BUILD)/power_respin
 RESPIN_POWER_LAYOUT := build/respin/tsf_slice
 RESPIN_POWER_JOBS ?= 2
 RESPIN_POWER_BASE = POWER_BUILD=$(POWER_BUILD) TARGETS_STAGE=routed
-RESPIN_POWER_CHANGED = POWER_BUILD=$(RESPIN_POWER_BUILD) TARGETS_STAGE=routed \
+RESPIN_POWER_CHANGED = POWER_BUILD=$(RESPIN_POWER_BUILD) TARGETS_STAGE=routed RESPIN_POWER_FLAG=--flag-reads \
   POWER_NETLIST_tsf_slice=$(RESPIN_POWER_LAYOUT)/tsf_slice.v POWER_SPEF_tsf_slice=$(RESPIN_POWER_LAYOUT)/tsf_slice.spef
 respin_power_measure = $(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/respin_power.py measure --level tsf_slice \
   --folder $(1) --netlist $(2) --spef $(3) --sdc constraints/tsf_slice.func.sdc \
   --scope $(POWER_SCOPES_tsf_slice) --lefs $(POWER_LEFS) --libs $(POWER_CELL_LIBS) $(POWER_MACRO_LIBS) \
-  --timer '$(POWER_TIMER)' --jobs $(RESPIN_POWER_JOBS) --eco-report $(RESPIN_POWER_LAYOUT)/eco_report.txt --output $(4)
+  --timer '$(POWER_TIMER)' --jobs $(RESPIN_POWER_JOBS) --eco-report $(RESPIN_POWER_LAYOUT)/eco_report.txt --output $(4) \
+  $(RESPIN_POWER_FLAG)
 
 # Each revision's sessions are made in a make of their own, with that revision's dump and netlists.
+# The base bench fails the changed slice on its slice STATUS reads after the window, which return
+# the missed-replay flag, so the changed slice's run passes with those errors alone.
 $(RESPIN_POWER_BUILD)/base/tsf_slice.json $(RESPIN_POWER_BUILD)/respin/tsf_slice.json: $(POWER_BUILD)/workload.vcd \
   $(TARGETS_SCRIPTS)/respin_power.py $(TARGETS_SCRIPTS)/respin_power.tcl
 	$(call respin_power_measure,$(POWER_BUILD),$(POWER_NETLIST_tsf_slice),$(POWER_SPEF_tsf_slice),$(@D))
@@ -183,6 +186,12 @@ power-respin-bad:
 	  if [ $$status -eq 2 ] && grep -q "tsf_slice.spef is missing" $(TARGETS_BUILD)/bad/respin_power.log; then \
 	  echo "bad input: respin_power stops without the parasitics, as it must"; \
 	  else echo "bad input: respin_power gave exit $$status without the parasitics, not 2"; exit 1; fi
+	@$(call respin_power_measure,$(TARGETS_BAD)/respin_power,$(RESPIN_POWER_LAYOUT)/tsf_slice.v,\
+	  $(RESPIN_POWER_LAYOUT)/tsf_slice.spef,$(TARGETS_BUILD)/bad/respin_power) --flag-reads \
+	  > $(TARGETS_BUILD)/bad/respin_power_flag.log 2>&1; status=$$?; cat $(TARGETS_BUILD)/bad/respin_power_flag.log; \
+	  if [ $$status -eq 2 ] && grep -q "fails on more than the flag" $(TARGETS_BUILD)/bad/respin_power_flag.log; then \
+	  echo "bad input: respin_power stops on a bench error other than the flag, as it must"; \
+	  else echo "bad input: respin_power gave exit $$status on a bench error other than the flag, not 2"; exit 1; fi
 
 # Each check must fail on its bad input: exit 1, not 0 and not 2.
 # $(call target_must_fail,NAME,COMMAND)
