@@ -476,3 +476,73 @@ the page cycles and the flag's cycle were seen once in a simulation with
 monitors added to a copy of the RTL (slices locked from port cycle 4, the
 fabric from 5, every page flipped at port cycle 0, the flag high from
 2s + 17). The respin cases run in Verilator only.
+
+Power
+-----
+
+Sign-off's power check takes the activity of a level's whole workload run,
+because neither revision's sign-off configuration gives it a window. The
+respin's vectors move each arm of the base's workload case to ``PERIOD`` 254
+of a frame (section Verification), which inserts 349 periods (178,688
+cycles) in which the clients send nothing. The changed slice's and the
+changed top's checks therefore average 272,854.7 ns (286,108 cycles), where
+the base's average 102,444.6 ns (107,420 cycles). The measure window that
+the bench prints (``window_from_ns`` and ``window_to_ns``) is not read by the
+check.
+
+That longer run is where sign-off's difference lies. The egress clock gate
+is shut for about 28,860 cycles in both runs, so it stays open through every
+inserted period, and it is open for 73.1% of the base's run against 89.9% of
+the respin's (the toggle rates of its output in the two sign-off runs). The
+egress memories are clocked through that gate, and the ingress memories run
+on a clock that was open for the whole of both runs. In the two sign-off
+reports each of the four egress buffer banks and the slot tag reads
+0.475 mW more (2.37 mW of the 2.46 mW in the memories), and the ingress
+memories differ by at most 0.06 mW each. The cells' 0.85 mW
+comes from synthesized logic (0.31 mW), the clock tree (0.22 mW), the
+egress (0.20 mW) and rebuffers and hold buffers (0.14 mW). The eleven gates
+and the flag flop of the change add 0.4 uW.
+
+To compare the slices on the same activity, ``make power-respin`` runs the
+base testbench's workload run at gate level twice, in the block with the
+base's top and fabric and each revision's routed slice. It then takes each
+slice's power in the bench's window at sign-off's corner (TT, 0.70 V,
+25 C), with that slice's extracted parasitics. The memories count their
+Liberty power plus the stated 2.0, 1.8 and 0.6 mW per macro, as sign-off
+counts them. We keep the base's top in this run because the changed top
+holds a switchover until the next frame boundary. The base's vectors arm
+theirs in period 150, so the changed top would switch in period 256, after
+the run ends, and the full load would never start.
+
+=========  ==========================  ========  ========  ==========  =========  ==============================
+Level      Activity                    Base mW   Respin    Memories    Cells      Where the difference lies
+                                                 mW        (mW)        (mW)
+=========  ==========================  ========  ========  ==========  =========  ==============================
+tsf_slice  Base workload window,       73.774    73.777    +0.000      +0.003     Clock buffers (1.3 uW) and
+           77,682.5 to 79,635.6 ns,                                               drivers of rerouted nets
+           both netlists (mean of                                                 (0.8 uW), from the re-extracted
+           the four slices)                                                       wires. The change's gates and
+                                                                                  flop add 0.003 uW
+tsf_slice  Sign-off, each revision's   56.31     59.62     +2.46       +0.85      Egress memories and egress
+           own whole run                                                          logic, clocked through the
+                                                                                  respin run's inserted periods
+tsf_top    Sign-off, each revision's   259.52    272.69    +13.24      −0.06      The four slices at their own
+           own whole run                                   (slices)    (own       sign-off figures
+                                                                       cells)
+=========  ==========================  ========  ========  ==========  =========  ==============================
+
+On the same activity (run ``power_respin_1``, ``make power-respin`` at
+commit bb120de) the two slices differ by 2.7 uW, so the design change
+accounts for none of sign-off's 3.3 mW. The eleven gates and the kept flop
+of the change draw 1.279 uW in the respin against 1.277 uW as unused spares,
+almost all of it the flop's clock pin, which is clocked in both. The base
+bench fails the changed slice on four slice ``STATUS`` reads after the
+window (cycle 84,690 onwards), which return the missed-replay flag (bit 15)
+that the base does not have. Everything else in that run matches the base,
+and the measurement takes the run with those errors alone.
+
+At the top, sign-off counts each partition at its own run's power, so the
+block's difference is four times the slice's (13.24 mW), less 0.06 mW in the
+top's own cells. The changed top was not simulated on the base's activity.
+Its twelve gates read 0.9 nW as spares and 2.5 nW in the change in the two
+sign-off runs, so they do not account for the difference either.

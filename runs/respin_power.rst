@@ -1,0 +1,170 @@
+Respin power on the base's workload window
+==========================================
+
+In the release run ``release_1`` sign-off read the changed slice at 59.6 mW
+against the base slice's 56.3 mW, and the block at 272.7 mW against
+259.5 mW. Run ``power_respin_1`` looks for the cause, and measures the two
+slices on the same activity with ``make power-respin`` at commit bb120de.
+
+Cause
+-----
+
+Sign-off's power check takes the activity of the whole workload run, because
+neither revision's configuration gives it a window. The respin's run is the
+base's workload case with each arm moved to ``PERIOD`` 254 of a frame, which
+inserts 349 periods without client traffic. The base slice's sign-off run
+(``activity/run.log``, the power item and ``workload_ns`` of
+``report.json``):
+
+.. code-block:: text
+
+   test workload: 8156 cells in, 8156 cells out, 4274 ring requests, 107420 cycles
+   56.31 mW on the run test=workload, mode func, corner TT
+   "workload_ns": 102444.615
+
+The changed slice's:
+
+.. code-block:: text
+
+   test workload: 8156 cells in, 8156 cells out, 4274 ring requests, 286108 cycles
+   59.62 mW on the run test=workload,vectors=vectors, mode func, corner TT
+   "workload_ns": 272854.714
+
+The bench's own measure window (``FIGURE window_from_ns`` and
+``window_to_ns``, 1,953.1 ns in the base's run and 1,464.8 ns in the
+respin's) is printed but not read by the check.
+
+The egress clock gate's output makes 1.534e9 transitions per second averaged
+over the base's run and 1.886e9 over the respin's, against 2.097e9 on
+``clk`` (``activity/activity.tcl``). The gate is thus shut for about 28,860 cycles in both runs and open through every
+inserted period. The five egress memories are clocked through it, while the
+ingress gate is open for the whole of both runs. The per-instance tables of
+the two sign-off runs (``power/instances.tsv``) split the slice's 3.31 mW as
+follows:
+
+==================================================  ===========
+Instances                                           Respin less
+                                                    base (mW)
+==================================================  ===========
+Egress buffer banks and slot tag (five memories)    +2.374
+Ingress memories (six)                              +0.082
+Synthesized cells without a hierarchical name       +0.312
+Clock tree buffers, the memories' own included      +0.217
+Egress logic                                        +0.205
+Rebuffers and hold buffers                          +0.135
+Ingress logic, ring node, ports and the rest        −0.016
+The change's eleven gates and the flag flop         +0.0004
+Total                                               +3.309
+==================================================  ===========
+
+At the top, sign-off counts each partition at its own run's figure, so the
+block reads 4 x 56.31 + 33.67 + 0.60 mW (the top's own cells) in the base
+and 4 x 59.62 + 33.67 + 0.53 mW in the respin. Its 13.17 mW is four times
+the slice's difference, less 0.06 mW in the top's own cells.
+
+Same activity
+-------------
+
+``make power-respin`` runs the base testbench's workload run on two
+gate-level builds of the block, each with the base's top and fabric: the
+release run's, which holds the base slice, and a new one with the changed
+slice. Each slice instance then gets a power session on its own netlist and
+extracted parasitics, at the typical corner of the cell Liberty, in the
+bench's window of 77,682.5 to 79,635.6 ns (full load on all four ports).
+
+The base bench failed the changed slice on four reads only, all after the
+window, each a slice ``STATUS`` read that returns the missed-replay flag:
+
+.. code-block:: text
+
+   ERROR cycle 84690: ring request 3218 (node 4 address 0001) answered data 8002, expected 0002 (mask ffff)
+   ...
+   FIGURE egress_gbps 1073.74
+   FIGURE window_from_ns 77682.5
+   FIGURE window_to_ns 79635.6
+   BENCH FAIL 4 errors in test workload
+
+That is the respin's specified change, so the script takes this run when
+those reads are its only errors, and stops on any other. Its table
+(``build/targets/power_respin/table.txt``):
+
+.. code-block:: text
+
+   differences in uW: all, memories, cells, clock network, the change's gates and flops, drivers of rerouted nets
+   instance     base mW respin mW       all  memories     cells     clock    change  rerouted
+   u_slice0     73.7520   73.7547     +2.63     +0.02     +2.61     +1.25   +0.0026     +0.75
+   u_slice1     73.7953   73.7980     +2.76     +0.02     +2.74     +1.25   +0.0025     +0.77
+   u_slice2     73.7518   73.7545     +2.64     +0.02     +2.62     +1.25   +0.0026     +0.75
+   u_slice3     73.7971   73.7999     +2.76     +0.02     +2.74     +1.25   +0.0026     +0.77
+   mean         73.7741   73.7768     +2.70     +0.02     +2.68     +1.25   +0.0026     +0.76
+   RESPIN POWER tsf_slice: base 73.7741 mW, respin 73.7768 mW, difference +2.70 uW, ...
+
+===========================  ===========================  ===========================
+Slice figure                 Sign-off, each its own run   Same window (this run)
+===========================  ===========================  ===========================
+Base                         56.31 mW                     73.774 mW
+Respin                       59.62 mW                     73.777 mW
+Difference                   +3.31 mW                     +0.0027 mW
+Of it, memories              +2.46 mW                     +0.00002 mW
+Of it, the change's gates    +0.0004 mW                   +0.000003 mW
+and flop
+===========================  ===========================  ===========================
+
+The remaining 2.7 uW sits in clock buffers (1.25 uW) and in the drivers of
+the 92 rerouted nets (0.76 uW), none of whose own nets is a clock net, so it
+comes from the wire loads that the new extraction gives around the change.
+The eleven gates and the kept flop read 1.277 uW as spares and 1.279 uW in
+the change, nearly all of it the flop's clock pin, which runs in both.
+
+Times on the shared machine, with at most four cores:
+
+===============================================  ==============================
+Step                                             Wall time
+===============================================  ==============================
+Gate-level build, changed slice in the block     66 min: conversion 29 min,
+                                                 C++ 16 min on three jobs, then
+                                                 20 min on four
+Workload run for the verdict                     614 s
+Workload run with the window's dump, beside it   520 s
+Four power sessions, changed slice               3 min 39 s, two jobs of two
+                                                 threads
+Four power sessions, base slice                  9 min 21 s, one thread
+===============================================  ==============================
+
+The release run's build of the base block took 6,085 s on two threads, and
+its two workload runs 696 s and 656 s. The dump run was started beside the
+verdict run with the base's window, rather than after it, and the script
+checks that the dump's window is the verdict run's.
+
+Bad inputs
+----------
+
+``make power-respin-bad`` passed at bb120de. The measurement stops (exit 2)
+when the changed slice's parasitics file is missing, and when a made-up
+workload log fails the changed slice on an egress beat besides its flag
+read:
+
+.. code-block:: text
+
+   CANNOT RUN: build/targets/bad/respin_power/tsf_slice.spef is missing
+   bad input: respin_power stops without the parasitics, as it must
+   CANNOT RUN: the workload run fails on more than the flag, or inside the window: ERROR cycle 81990: ...
+   bad input: respin_power stops on a bench error other than the flag, as it must
+
+What was not run
+----------------
+
+* The changed top on the same activity. With the base's vectors the changed
+  top would hold the first switchover, armed in period 150, to period 256,
+  after the run ends, so the full load would never start. The respin's
+  vectors avoid that, but a run of them through both blocks takes one more
+  gate-level build and two runs of 286,108 cycles, which did not fit. The top's
+  twelve gates are thus measured only in the sign-off runs, where they read
+  0.9 nW in the base and 2.5 nW in the respin.
+* The idle run through the changed slice, and the fabric, whose layout the
+  respin does not touch.
+* The base's gate-level build and workload dump were not made again. They are
+  the release run's (``make targets`` in part 2 of ``release_1``, commit
+  381f712), and their recorded source hashes match the netlists read here.
+  The base slice's power sessions ran at 3f24b88 and were kept, because the
+  later commits change only the comparison and the changed slice's verdict.
