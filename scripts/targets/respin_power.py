@@ -70,7 +70,7 @@ def flag_window(folder):
 
 
 def instances_of(path):
-    """{instance: (cell, total W)} from a session's table."""
+    """{instance: (cell, total W)} from one analysis's table."""
     rows = {}
     for line in read_text(path).splitlines()[1:]:
         fields = line.split("\t")
@@ -83,7 +83,7 @@ def instances_of(path):
 
 
 def measure(args):
-    """One session per instance of the level on one revision's dump."""
+    """One power analysis per instance of the level on one revision's dump."""
     spefs = [tuple(item.split("=", 1)) if "=" in item else ("-", item) for item in args.spef]
     for path in args.netlist + [args.sdc] + args.lefs + args.libs + [spef for _, spef in spefs]:
         if not Path(path).is_file():
@@ -95,7 +95,7 @@ def measure(args):
     nets_of_change = eco_changes(args.eco_report)[1] if args.eco_report else []
     args.output.mkdir(parents=True, exist_ok=True)
 
-    def session(scope):
+    def analyse(scope):
         instance = scope.rsplit("/", 1)[-1]
         log = args.output / f"{args.level}.{instance}.power.log"
         environment = dict(os.environ, POWER_LEFS=" ".join(args.lefs), POWER_LIBS=" ".join(args.libs),
@@ -110,7 +110,7 @@ def measure(args):
         check_parasitics(text, spefs, log)
         error = re.search(r"^(\[ERROR.*|Error.*)$", text, re.M)
         if status != 0 or error or "POWER INSTANCES" not in text:
-            raise CannotRun(f"the power session of {scope} failed "
+            raise CannotRun(f"the power analysis of {scope} failed "
                             f"({error.group(1) if error else f'exit {status}'}); see {log}")
         part = re.search(rf"^POWER WINDOW {RUN}$(.*?^POWER END {RUN})$", text, re.M | re.S)
         if not part:
@@ -122,12 +122,12 @@ def measure(args):
                           "drivers": drivers}
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        sessions = dict(pool.map(session, args.scope))
+        analyses = dict(pool.map(analyse, args.scope))
     summary = {"level": args.level, "netlists": args.netlist, "parasitics": nets, "window_ns": [start, end],
-               "vcd": str(vcd), "corner": [process, volts, degrees], "sessions": sessions}
+               "vcd": str(vcd), "corner": [process, volts, degrees], "analyses": analyses}
     (args.output / f"{args.level}.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"{args.level}: {' '.join(args.netlist)}, {RUN} window {start:.1f} to {end:.1f} ns, corner {process} "
-          f"{volts:.2f} V {degrees:g} C, {len(sessions)} sessions in {args.output}")
+          f"{volts:.2f} V {degrees:g} C, {len(analyses)} analyses in {args.output}")
     return True
 
 
@@ -143,7 +143,7 @@ def eco_changes(path):
 
 
 def compare(args):
-    """Both revisions' sessions side by side, per instance of the level and on average."""
+    """Both revisions' analyses side by side, per instance of the level and on average."""
     runs = {}
     for name, folder in (("base", args.base), ("respin", args.respin)):
         runs[name] = json.loads(read_text(folder / f"{args.level}.json"))
@@ -152,7 +152,7 @@ def compare(args):
                         f"{runs['respin']['window_ns']} ns")
     if runs["base"]["corner"] != runs["respin"]["corner"]:
         raise CannotRun("the two revisions were measured at different corners")
-    if set(runs["base"]["sessions"]) != set(runs["respin"]["sessions"]):
+    if set(runs["base"]["analyses"]) != set(runs["respin"]["analyses"]):
         raise CannotRun("the two revisions were measured on different instances")
     stated = tomllib.loads(read_text(args.limits)).get("power", {}).get("macro_mw", {})
     changed = eco_changes(args.eco_report)[0]
@@ -167,31 +167,31 @@ def compare(args):
           f"{'clock':>9} {'change':>9} {'rerouted':>9}")
     totals = []
     largest = {}
-    for instance in sorted(runs["base"]["sessions"]):
+    for instance in sorted(runs["base"]["analyses"]):
         figures = {}
         for name, result in runs.items():
-            session = result["sessions"][instance]
-            rows = instances_of(session["instances"])
-            memories = sum(row[3] for row in session["memories"].values())
+            analysis = result["analyses"][instance]
+            rows = instances_of(analysis["instances"])
+            memories = sum(row[3] for row in analysis["memories"].values())
             macro_mw = 0.0
-            for memory in session["memories"]:
+            for memory in analysis["memories"]:
                 cell = rows.get(memory, ("?",))[0]
                 if cell not in stated:
                     raise CannotRun(f"no stated power for the memory {memory} ({cell}) in {args.limits}")
                 macro_mw += stated[cell]
-            cells = session["groups"]["Total"][3] - memories
+            cells = analysis["groups"]["Total"][3] - memories
             figures[name] = {"total": 1e3 * (cells + memories) + macro_mw, "memories": 1e3 * memories + macro_mw,
-                             "cells": 1e3 * cells, "clock": 1e3 * session["groups"]["Clock"][3],
+                             "cells": 1e3 * cells, "clock": 1e3 * analysis["groups"]["Clock"][3],
                              "rows": rows}
         base, respin = figures["base"], figures["respin"]
         if set(base["rows"]) != set(respin["rows"]):
             raise CannotRun(f"the two netlists of {instance} do not hold the same instances")
         delta = {key: 1e3 * (respin[key] - base[key]) for key in ("total", "memories", "cells", "clock")}
         spares = 1e6 * sum(respin["rows"][gate][1] - base["rows"][gate][1] for gate in changed)
-        drivers = set(runs["respin"]["sessions"][instance].get("drivers", [])) - set(changed)
+        drivers = set(runs["respin"]["analyses"][instance].get("drivers", [])) - set(changed)
         drivers = 1e6 * sum(respin["rows"][row][1] - base["rows"][row][1] for row in drivers)
         for row, (cell, power) in respin["rows"].items():
-            largest[row] = largest.get(row, 0.0) + 1e6 * (power - base["rows"][row][1]) / len(runs["base"]["sessions"])
+            largest[row] = largest.get(row, 0.0) + 1e6 * (power - base["rows"][row][1]) / len(runs["base"]["analyses"])
         totals.append((base["total"], respin["total"], delta, spares, drivers))
         print(f"{instance:<10} {base['total']:>9.4f} {respin['total']:>9.4f} {delta['total']:>+9.2f} "
               f"{delta['memories']:>+9.2f} {delta['cells']:>+9.2f} {delta['clock']:>+9.2f} {spares:>+9.4f} "
@@ -217,7 +217,7 @@ def compare(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     steps = parser.add_subparsers(dest="step", required=True)
-    one = steps.add_parser("measure", help="sessions of one revision")
+    one = steps.add_parser("measure", help="power analyses of one revision")
     one.add_argument("--folder", required=True, type=Path, help="log and dump of the workload run")
     one.add_argument("--level", required=True)
     one.add_argument("--netlist", nargs="+", required=True, help="the level's netlist, then any of its partitions")

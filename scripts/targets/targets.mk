@@ -162,7 +162,7 @@ respin_power_measure = $(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/respin_power.py meas
   --timer '$(POWER_TIMER)' --jobs $(RESPIN_POWER_JOBS) --eco-report $(RESPIN_POWER_LAYOUT)/eco_report.txt --output $(4) \
   $(RESPIN_POWER_FLAG)
 
-# Each revision's sessions are made in a make of their own, with that revision's dump and netlists.
+# Each revision's power analyses are made in a make of their own, with that revision's dump and netlists.
 # The base bench fails the changed slice on its slice STATUS reads after the window, which return
 # the missed-replay flag, so the changed slice's run passes with those errors alone.
 $(RESPIN_POWER_BUILD)/base/tsf_slice.json $(RESPIN_POWER_BUILD)/respin/tsf_slice.json: $(POWER_BUILD)/workload.vcd \
