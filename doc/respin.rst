@@ -532,7 +532,7 @@ tsf_top    Sign-off, each revision's   259.52    272.69    +13.24      −0.06  
 =========  ==========================  ========  ========  ==========  =========  ==============================
 
 On the same activity (run ``power_respin_1``, ``make power-respin`` at
-commit bb120de) the two slices differ by 2.7 uW, so the design change
+commit 0d130a5) the two slices differ by 2.7 uW, so the design change
 accounts for none of sign-off's 3.3 mW. The eleven gates and the kept flop
 of the change draw 1.279 uW in the respin against 1.277 uW as unused spares,
 almost all of it the flop's clock pin, which is clocked in both. The base

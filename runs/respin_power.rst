@@ -4,7 +4,7 @@ Respin power on the base's workload window
 In the release run ``release_1`` sign-off read the changed slice at 59.6 mW
 against the base slice's 56.3 mW, and the block at 272.7 mW against
 259.5 mW. Run ``power_respin_1`` looks for the cause, and measures the two
-slices on the same activity with ``make power-respin`` at commit bb120de.
+slices on the same activity with ``make power-respin`` at commit 0d130a5.
 
 Cause
 -----
@@ -68,7 +68,7 @@ Same activity
 ``make power-respin`` runs the base testbench's workload run on two
 gate-level builds of the block, each with the base's top and fabric: the
 release run's, which holds the base slice, and a new one with the changed
-slice. Each slice instance then gets a power session on its own netlist and
+slice. Each slice instance then gets a power analysis on its own netlist and
 extracted parasitics, at the typical corner of the cell Liberty, in the
 bench's window of 77,682.5 to 79,635.6 ns (full load on all four ports).
 
@@ -116,7 +116,7 @@ comes from the wire loads that the new extraction gives around the change.
 The eleven gates and the kept flop read 1.277 uW as spares and 1.279 uW in
 the change, nearly all of it the flop's clock pin, which runs in both.
 
-Times on the shared machine, with at most four cores:
+Times on the loaded machine, with at most four cores:
 
 ===============================================  ==============================
 Step                                             Wall time
@@ -126,20 +126,23 @@ Gate-level build, changed slice in the block     66 min: conversion 29 min,
                                                  20 min on four
 Workload run for the verdict                     614 s
 Workload run with the window's dump, beside it   520 s
-Four power sessions, changed slice               3 min 39 s, two jobs of two
-                                                 threads
-Four power sessions, base slice                  9 min 21 s, one thread
+Four power analyses of each slice, two jobs of   8 min 11 s for both slices
+two threads
 ===============================================  ==============================
 
 The release run's build of the base block took 6,085 s on two threads, and
-its two workload runs 696 s and 656 s. The dump run was started beside the
-verdict run with the base's window, rather than after it, and the script
-checks that the dump's window is the verdict run's.
+its two workload runs 696 s and 656 s. The changed block's build and
+verdict run were made by the same make rules and variables that
+``power-respin`` uses, started before the target was committed, and the
+compile was resumed in its own folder with four jobs. The dump run was
+started beside the verdict run with the base's window, rather than after it,
+by the rule's own command line, and the script checks that the dump's window
+is the verdict run's.
 
 Bad inputs
 ----------
 
-``make power-respin-bad`` passed at bb120de. The measurement stops (exit 2)
+``make power-respin-bad`` passed at 0d130a5. The measurement stops (exit 2)
 when the changed slice's parasitics file is missing, and when a made-up
 workload log fails the changed slice on an egress beat besides its flag
 read:
@@ -166,5 +169,3 @@ What was not run
 * The base's gate-level build and workload dump were not made again. They are
   the release run's (``make targets`` in part 2 of ``release_1``, commit
   381f712), and their recorded source hashes match the netlists read here.
-  The base slice's power sessions ran at 3f24b88 and were kept, because the
-  later commits change only the comparison and the changed slice's verdict.
