@@ -177,7 +177,7 @@ power-respin:
 	  --respin $(RESPIN_POWER_BUILD)/respin --limits signoff/tsf_slice.limits.toml \
 	  --eco-report $(RESPIN_POWER_LAYOUT)/eco_report.txt | tee $(RESPIN_POWER_BUILD)/table.txt
 
-# Without the changed slice's parasitics the comparison must stop.
+# The comparison must stop without the changed slice's parasitics, and on a bench error other than the flag.
 power-respin-bad:
 	@mkdir -p $(TARGETS_BUILD)/bad
 	@$(call respin_power_measure,$(RESPIN_POWER_BUILD),$(RESPIN_POWER_LAYOUT)/tsf_slice.v,\
