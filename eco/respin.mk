@@ -126,3 +126,69 @@ endef
 $(foreach variant,$(RESPIN_BAD_VARIANTS),$(eval $(call respin_bad_rules,$(variant))))
 
 respin-bench-bad: $(foreach variant,$(RESPIN_BAD_VARIANTS),respin-bench-bad-$(variant))
+
+# Four-state runs of the patched bench
+# The netlist runs take the changed slice and top with the base's fabric. Gate-level
+# simulation of a frame-timed run takes about a minute per 150,000 cycles on four
+# threads, so the whole bench would take about half an hour there. By default the
+# netlists run the respin's own cases, and the reset check covers the rest.
+include tests/scan_shift/cell_models.mk
+
+RESPIN_FOUR_STATE := $(RESPIN_BUILD)/four_state
+RESPIN_FOUR_STATE_TIMEOUT ?= 3600
+RESPIN_FOUR_STATE_NETLIST_RUNS ?= $(RESPIN_CASES)
+RESPIN_NETLIST_tsf_slice ?= $(ECO_BUILD)/tsf_slice/tsf_slice.v
+RESPIN_NETLIST_tsf_fabric ?= $(BUILD)/tsf_fabric/final/tsf_fabric.v
+RESPIN_NETLIST_tsf_top ?= $(ECO_BUILD)/tsf_top/tsf_top.v
+RESPIN_NETLISTS = $(foreach level,tsf_slice tsf_fabric tsf_top,$(RESPIN_NETLIST_$(level)))
+
+.PHONY: respin-four-state respin-bench-four-state respin-bench-four-state-netlist respin-bench-four-state-bad
+
+# A time-out or a simulator error fails the run.
+# $(call respin_four_state_runs,FOLDER,SIMULATE,RUNS)
+define respin_four_state_runs
+	@test -n "$(3)" || { echo "respin four-state: no runs"; exit 1; }; \
+	status=0; for run in $(3); do \
+	  log=$(1)/$$run.log; start=$$($(tb_clock)); \
+	  timeout $(RESPIN_FOUR_STATE_TIMEOUT) $(call $(2),$(1)/files.f,tsf_tb,$(TB_THREADS),$(1)/cache) \
+	    +test=$$run +vectors=$(RESPIN_VECTORS) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  seconds=$$($(tb_seconds)); \
+	  $(call tb_judge,$$log,$$run); \
+	done; exit $$status
+endef
+
+$(RESPIN_FOUR_STATE)/rtl/files.f: $(RESPIN_BUILD)/copy.done
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call respin_sources,$(RESPIN_BUILD)) > $@
+
+$(RESPIN_FOUR_STATE)/netlist/files.f: $(RESPIN_BUILD)/copy.done $(CHECK_CELL_MODELS) FORCE
+	@mkdir -p $(@D)
+	@for netlist in $(RESPIN_NETLISTS); do \
+	  test -f $$netlist || { echo "FAIL respin four-state: no netlist $$netlist"; exit 1; }; done
+	@printf '%s\n' $(RESPIN_BUILD)/rtl/tsf_pkg.sv $(CHECK_CELL_MODELS) $(sort $(wildcard $(RESPIN_BUILD)/rtl/models/*.sv)) \
+	  $(RESPIN_NETLISTS) $(RESPIN_BUILD)/tb/tsf_tb.sv > $@
+
+respin-bench-four-state: $(RESPIN_FOUR_STATE)/rtl/files.f respin-vectors
+	$(call respin_four_state_runs,$(RESPIN_FOUR_STATE)/rtl,sim_four_state,$(RESPIN_RUNS))
+
+respin-bench-four-state-netlist: $(RESPIN_FOUR_STATE)/netlist/files.f \
+		$(foreach run,$(RESPIN_FOUR_STATE_NETLIST_RUNS),$(RESPIN_VECTORS)/$(run)_control.hex)
+	$(call respin_four_state_runs,$(RESPIN_FOUR_STATE)/netlist,sim_four_state_netlist,$(RESPIN_FOUR_STATE_NETLIST_RUNS))
+
+# Bad input: the flag's case on the base RTL, which must fail in this simulator too
+$(RESPIN_FOUR_STATE)/bad/files.f: $(RESPIN_BUILD)/bad/base/copy.done
+	@mkdir -p $(@D)
+	@printf '%s\n' $(call respin_sources,$(RESPIN_BUILD)/bad/base) > $@
+
+respin-bench-four-state-bad: $(RESPIN_FOUR_STATE)/bad/files.f $(RESPIN_VECTORS)/respin_flag_control.hex
+	@log=$(RESPIN_FOUR_STATE)/bad/respin_flag.log; run=respin_flag; start=$$($(tb_clock)); \
+	  timeout $(RESPIN_FOUR_STATE_TIMEOUT) $(call sim_four_state,$(RESPIN_FOUR_STATE)/bad/files.f,tsf_tb,$(TB_THREADS),$(RESPIN_FOUR_STATE)/bad/cache) \
+	    +test=$$run +vectors=$(RESPIN_VECTORS) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	  seconds=$$($(tb_seconds)); \
+	  verdict=$$($(call tb_judge,$$log,$$run)); \
+	  case "$$verdict" in \
+	    FAIL*"ERROR "*) echo "caught on the base RTL: $$verdict" ;; \
+	    *) echo "NOT CAUGHT on the base RTL: $$verdict"; exit 1 ;; \
+	  esac
+
+respin-four-state: respin-bench-four-state respin-bench-four-state-netlist check-reset-x-respin

@@ -87,3 +87,41 @@ check-reset-x-bad: $(RESET_X_BAD_PATCH) $(RTL_LIST)
 	    && grep -qx 'RESET-X FAIL' $(RESET_X_BAD)/tsf_top.log && grep -qE '^FAIL egr[0-3]_ctx = ' $(RESET_X_BAD)/tsf_top.log; then \
 	    echo "PASS check-reset-x-bad: the check failed as it must"; grep -m2 '^FAIL egr' $(RESET_X_BAD)/tsf_top.log; \
 	  else echo "FAIL check-reset-x-bad: the broken RTL was not caught (exit $$code), log $(RESET_X_BAD)/tsf_top.log"; exit 1; fi
+
+# Respin: the patched RTL, and the changed slice and top with the base's fabric
+# (RESPIN_NETLIST_<level> of eco/respin.mk). The fabric is the base's, checked above.
+RESET_X_RESPIN_BUILD := $(CHECKS_BUILD)/reset_x_respin
+RESET_X_RESPIN_ON ?= rtl netlist
+RESET_X_RESPIN_LEVELS := tsf_top tsf_slice
+
+$(RESET_X_RESPIN_BUILD)/rtl/%.f: $(RESPIN_BUILD)/copy.done FORCE
+	@mkdir -p $(@D)
+	@{ grep -v '^\s*\(#\|$$\)' $(RESPIN_BUILD)/$(RTL_LIST) | sed 's|^|$(RESPIN_BUILD)/|'; \
+	  printf '%s\n' $(RESET_X_MACRO_MODELS) $(RESET_X_RTL_CELLS) $(RESET_X_BENCH) tests/reset_x/$(RESET_X_TOP_$*).sv; } > $@
+
+$(RESET_X_RESPIN_BUILD)/netlist/tsf_top.f: $(CHECK_CELL_MODELS) FORCE
+	@mkdir -p $(@D)
+	@for netlist in $(foreach level,$(RESET_X_LEVELS),$(RESPIN_NETLIST_$(level))); do \
+	  test -f $$netlist || { echo "FAIL reset check: no netlist $$netlist"; exit 1; }; done
+	@printf '%s\n' $(CHECK_CELL_MODELS) $(RESET_X_MACRO_MODELS) $(RESPIN_NETLIST_tsf_slice) \
+	  $(RESPIN_NETLIST_tsf_fabric) $(RESPIN_NETLIST_tsf_top) $(RESET_X_BENCH) tests/reset_x/reset_x_tb.sv > $@
+
+$(RESET_X_RESPIN_BUILD)/netlist/tsf_slice.f: $(CHECK_CELL_MODELS) FORCE
+	@mkdir -p $(@D)
+	@test -f "$(RESPIN_NETLIST_tsf_slice)" || { echo "FAIL reset check: no netlist $(RESPIN_NETLIST_tsf_slice)"; exit 1; }
+	@printf '%s\n' $(CHECK_CELL_MODELS) $(RESET_X_MACRO_MODELS) $(RESPIN_NETLIST_tsf_slice) $(RESET_X_BENCH) \
+	  tests/reset_x/reset_x_slice_tb.sv > $@
+
+define reset_x_respin_level
+.PHONY: check-reset-x-respin-rtl-$(1) check-reset-x-respin-netlist-$(1)
+
+check-reset-x-respin-rtl-$(1): $(RESET_X_RESPIN_BUILD)/rtl/$(1).f
+	$$(call reset_x_run,$$<,$(RESET_X_TOP_$(1)),$(RESET_X_RESPIN_BUILD)/rtl/cache_$(1),$(RESET_X_RESPIN_BUILD)/rtl/$(1).log,sim_four_state)
+
+check-reset-x-respin-netlist-$(1): $(RESET_X_RESPIN_BUILD)/netlist/$(1).f
+	$$(call reset_x_run,$$<,$(RESET_X_TOP_$(1)),$(RESET_X_RESPIN_BUILD)/netlist/cache_$(1),$(RESET_X_RESPIN_BUILD)/netlist/$(1).log,sim_four_state_netlist)
+endef
+$(foreach level,$(RESET_X_RESPIN_LEVELS),$(eval $(call reset_x_respin_level,$(level))))
+
+.PHONY: check-reset-x-respin
+check-reset-x-respin: $(foreach on,$(RESET_X_RESPIN_ON),$(foreach level,$(RESET_X_RESPIN_LEVELS),check-reset-x-respin-$(on)-$(level)))
