@@ -24,11 +24,19 @@ eco_pnr = mkdir -p $(ECO_BUILD)/$(1)/logs && cd $(PROJECT_DIR) && \
 	/usr/bin/time -f '%e s wall, %M kB peak' -o $(ECO_BUILD)/$(1)/logs/$(2).time \
 	$(PNR) -exit -no_splash -log $(ECO_BUILD)/$(1)/logs/$(2).log $(PROJECT_DIR)/eco/$(2).tcl
 
+# The record of a change gets the SHA-256 of every script and input of the
+# session, so that the hand-off can trace the changed layout to its files.
+eco_record = $(ECO_PYTHON) $(PROJECT_DIR)/scripts/handoff/handoff.py record --record $(ECO_BUILD)/$(1)/eco.json \
+	--project $(PROJECT_DIR) $(ECO_INPUTS_$(1))
+
 # Slice: the missed-replay flag
-$(ECO_BUILD)/tsf_slice/eco.json: $(ECO_START_tsf_slice) $(PROJECT_DIR)/eco/eco_slice.tcl $(PROJECT_DIR)/eco/hold_m1.tcl $(FLOW_DIR)/common.tcl \
-		$(FLOW_DIR)/tsf_slice.cfg $(SDC_tsf_slice) $(SDC_SHARED)
+ECO_INPUTS_tsf_slice = $(ECO_START_tsf_slice) $(PROJECT_DIR)/eco/eco_slice.tcl $(PROJECT_DIR)/eco/hold_m1.tcl \
+	$(FLOW_DIR)/common.tcl $(FLOW_DIR)/tsf_slice.cfg $(SDC_tsf_slice) $(SDC_SHARED) $(WIRING_CHECK_HOOK)
+
+$(ECO_BUILD)/tsf_slice/eco.json: $(ECO_INPUTS_tsf_slice)
 	@rm -f $@
 	$(call eco_pnr,tsf_slice,eco_slice)
+	@$(call eco_record,tsf_slice) || { rm -f $@; exit 1; }
 	@cat $(ECO_BUILD)/tsf_slice/eco_report.txt
 
 # Views of the changed slice, written as the base's are (flow/views.tcl, one
@@ -60,11 +68,16 @@ $(ECO_BUILD)/tsf_fabric/views/views.done: $(foreach view,.lef _slow.lib _fast.li
 	cp $^ $(@D)/
 	touch $@
 
-$(ECO_BUILD)/tsf_top/eco.json: $(ECO_START_tsf_top) $(PROJECT_DIR)/eco/eco_top.tcl $(PROJECT_DIR)/eco/hold_m1.tcl $(FLOW_DIR)/common.tcl \
-		$(FLOW_DIR)/tsf_top.cfg $(SDC_tsf_top) $(SDC_SHARED) \
+ECO_INPUTS_tsf_top = $(ECO_START_tsf_top) $(PROJECT_DIR)/eco/eco_top.tcl $(PROJECT_DIR)/eco/hold_m1.tcl \
+	$(FLOW_DIR)/common.tcl $(FLOW_DIR)/tsf_top.cfg $(SDC_tsf_top) $(SDC_SHARED) $(WIRING_CHECK_HOOK) \
+	$(foreach block,$(ECO_PARTITIONS),$(foreach view,.lef _slow.lib _fast.lib _typical.lib,\
+	$(ECO_BUILD)/$(block)/views/$(block)$(view)))
+
+$(ECO_BUILD)/tsf_top/eco.json: $(filter-out $(ECO_BUILD)/%,$(ECO_INPUTS_tsf_top)) \
 		$(foreach block,$(ECO_PARTITIONS),$(ECO_BUILD)/$(block)/views/views.done)
 	@rm -f $@
 	$(call eco_pnr,tsf_top,eco_top)
+	@$(call eco_record,tsf_top) || { rm -f $@; exit 1; }
 	@cat $(ECO_BUILD)/tsf_top/eco_report.txt
 
 # GDS of the changed top, with the changed slice inside it

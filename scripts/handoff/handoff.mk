@@ -70,7 +70,7 @@ handoff_session_inputs = $(HANDOFF_LAYOUT_$(1)_$(2))/$(2).odb $(HANDOFF_LAYOUT_$
 
 # Files of a level in a revision folder, as DESTINATION=SOURCE
 handoff_level_files = \
-	$(2)/$(2).gds=$(HANDOFF_LAYOUT_$(1)_$(2))/$(2).gds \
+	$(2)/$(2).gds=$(HANDOFF_WORK)/$(1)/$(2)/$(2).gds \
 	$(2)/$(2).lef=$(HANDOFF_VIEWS_$(1)_$(2))/$(2).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(2)/$(2)_$(corner).lib=$(HANDOFF_VIEWS_$(1)_$(2))/$(2)_$(corner).lib) \
 	$(2)/$(2).v=$(HANDOFF_LAYOUT_$(1)_$(2))/$(2).v \
@@ -81,6 +81,47 @@ handoff_files_base = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_file
 handoff_files_respin = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_files,respin,$(level))) \
 	$(foreach level,$(HANDOFF_CHANGED_LEVELS),$(level)/eco_report.txt=$(HANDOFF_RESPIN)/$(level)/eco_report.txt) \
 	$(foreach script,$(HANDOFF_ECO_SCRIPTS),$(script)=$(PROJECT_DIR)/$(script))
+
+# Scripts and inputs that made each file, for the manifest. A base layout is
+# made by the whole flow from the RTL, so it names every file of flow/ and
+# constraints/, the synthesis script, the hooks and the RTL. A changed layout
+# names what its layout change recorded.
+HANDOFF_FLOW_INPUTS = $(sort $(wildcard $(FLOW_DIR)/*) $(wildcard $(PROJECT_DIR)/constraints/*)) \
+	$(PROJECT_DIR)/$(SYNTH_SCRIPT) $(ROUTE_REPAIR_HOOK) $(PROJECT_DIR)/$(RTL_LIST) $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+HANDOFF_KIT_GDS_INPUTS = $(PLATFORM_DIR)/KLayout/asap7.lyt $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(CELL_GDS)
+
+handoff_changed = $(and $(filter respin,$(1)),$(filter $(2),$(HANDOFF_CHANGED_LEVELS)))
+handoff_layout_inputs = $(if $(call handoff_changed,$(1),$(2)),$(ECO_INPUTS_$(2)) $(PROJECT_DIR)/eco/eco.mk,\
+	$(HANDOFF_FLOW_INPUTS) $(if $(filter tsf_top,$(2)),$(call handoff_partition_views,$(1))))
+handoff_database = $(HANDOFF_LAYOUT_$(1)_$(2))/$(2).odb $(HANDOFF_LAYOUT_$(1)_$(2))/$(2).spef
+handoff_gds_inputs = $(FLOW_DIR)/gds.py $(HANDOFF_SCRIPTS)/gds_blockages.py $(HANDOFF_LAYOUT_$(1)_$(2))/$(2).def \
+	$(HANDOFF_KIT_GDS_INPUTS) $(if $(call handoff_changed,$(1),$(2)),$(PROJECT_DIR)/eco/eco.mk) \
+	$(if $(filter tsf_top,$(2)),$(foreach block,$(HANDOFF_PARTITIONS),\
+	$(HANDOFF_VIEWS_$(1)_$(block))/$(block).lef $(HANDOFF_LAYOUT_$(1)_$(block))/$(block).gds),$(MACRO_LEFS))
+handoff_view_inputs = $(FLOW_DIR)/views.tcl $(FLOW_DIR)/common.tcl $(FLOW_DIR)/$(2).cfg $(SDC_$(2)) $(SDC_SHARED) \
+	$(call handoff_database,$(1),$(2)) $(if $(filter tsf_top,$(2)),$(call handoff_partition_views,$(1)))
+handoff_sdc_inputs = $(HANDOFF_SCRIPTS)/write_sdc.tcl $(PROJECT_DIR)/constraints/$(2).$(3).sdc $(SDC_SHARED) \
+	$(FLOW_DIR)/common.tcl $(FLOW_DIR)/$(2).cfg $(call handoff_database,$(1),$(2)) \
+	$(if $(filter tsf_top,$(2)),$(call handoff_partition_views,$(1)))
+
+# Lines of DESTINATION INPUT: $(call handoff_made_from,DESTINATION,INPUTS)
+handoff_made_from = $(foreach input,$(2),$(1) $(input)$(HANDOFF_NEWLINE))
+define HANDOFF_NEWLINE
+
+
+endef
+
+handoff_level_made_from = \
+	$(call handoff_made_from,$(2)/$(2).gds,$(call handoff_gds_inputs,$(1),$(2))) \
+	$(foreach view,.lef _slow.lib _fast.lib _typical.lib,$(call handoff_made_from,$(2)/$(2)$(view),$(call handoff_view_inputs,$(1),$(2)))) \
+	$(foreach view,.v _slow.spef _fast.spef _typical.spef,$(call handoff_made_from,$(2)/$(2)$(view),$(call handoff_layout_inputs,$(1),$(2)))) \
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_made_from,$(2)/$(2).$(mode).sdc,$(call handoff_sdc_inputs,$(1),$(2),$(mode))))
+
+handoff_made_from_base = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_made_from,base,$(level)))
+handoff_made_from_respin = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_level_made_from,respin,$(level))) \
+	$(foreach level,$(HANDOFF_CHANGED_LEVELS),$(call handoff_made_from,$(level)/eco_report.txt,$(ECO_INPUTS_$(level)) $(PROJECT_DIR)/eco/eco.mk)) \
+	$(foreach script,$(HANDOFF_ECO_SCRIPTS),$(call handoff_made_from,$(script),$(PROJECT_DIR)/$(script)))
 
 handoff_records_base = $(foreach level,$(HANDOFF_LEVELS),\
 	--final $(level)=$(call HANDOFF_FINAL_STAGE,$(level)) --report $(level)=$(HANDOFF_REPORT_base_$(level)))
@@ -102,6 +143,14 @@ $(HANDOFF_WORK)/$(1)/$(2)/inputs.stamp: $(FLOW_DIR)/views.tcl $(FLOW_DIR)/common
 	@$(if $(filter tsf_top,$(2)),$(call handoff_link_views,$(1)),true)
 	@{ sha256sum $$(filter-out FORCE,$$^) $(call handoff_session_inputs,$(1),$(2)) | cut -c1-64; echo '$(PNR)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# GDS without the placement blockages, which the merge writes on a layer that
+# the kit does not name (31/0 at the top). The layout that sign-off reads keeps them.
+$(HANDOFF_WORK)/$(1)/$(2)/$(2).gds: $(HANDOFF_LAYOUT_$(1)_$(2))/$(2).gds $(HANDOFF_LAYOUT_$(1)_$(2))/$(2).def \
+		$(HANDOFF_SCRIPTS)/gds_blockages.py
+	@mkdir -p $$(@D)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/gds_blockages.py --gds $$< --def $(HANDOFF_LAYOUT_$(1)_$(2))/$(2).def \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyp --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --out $$@
 
 # Constraints of each mode, and their reading by the open timer
 $(HANDOFF_WORK)/$(1)/$(2)/sdc/$(2).%.sdc: $(HANDOFF_WORK)/$(1)/$(2)/inputs.stamp
@@ -142,19 +191,23 @@ handoff_sources = $(filter-out $(HANDOFF_WORK)/%,$(foreach pair,$(1),$(lastword 
 define handoff_revision
 handoff-inputs-$(1):
 	@$(HANDOFF_TOOL) require $(call handoff_sources,$(handoff_files_$(1))) \
+	  $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_LAYOUT_$(1)_$(level))/$(level),.gds .def)) \
 	  $(foreach level,$(HANDOFF_LEVELS),$(call HANDOFF_FINAL_STAGE,$(level))) \
 	  $(if $(filter respin,$(1)),$(foreach level,$(HANDOFF_CHANGED_LEVELS),$(call HANDOFF_CHANGE,$(level))))
 
 handoff-$(1): handoff-inputs-$(1) $(HANDOFF_WORK)/$(1)/tsf_top/views/tsf_top.lef \
+		$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(1)/$(level)/$(level).gds) \
 		$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 		$(addprefix $(HANDOFF_WORK)/$(1)/$(level)/sdc/$(level).$(mode),.sdc .read)))
 	@$(if $(filter respin,$(1)),$(if $(RESPIN_PATCHES),true,echo "handoff: RESPIN_PATCHES of eco/respin.mk is empty"; exit 1),true)
+	$$(file >$(HANDOFF_WORK)/$(1)/made_from.txt,$$(handoff_made_from_$(1)))
 	$(HANDOFF_TOOL) pack --out $(HANDOFF_OUT)/$(1) --revision $(1) --project $(PROJECT_DIR) \
-	  --checkout $(HANDOFF_CHECKOUT_$(1)) $(addprefix --file ,$(handoff_files_$(1))) $(handoff_records_$(1))
-	$(HANDOFF_TOOL) check $(HANDOFF_OUT)/$(1)
+	  --checkout $(HANDOFF_CHECKOUT_$(1)) $(addprefix --file ,$(handoff_files_$(1))) $(handoff_records_$(1)) \
+	  --made-from $(HANDOFF_WORK)/$(1)/made_from.txt
+	$(HANDOFF_TOOL) check $(HANDOFF_OUT)/$(1) --project $(PROJECT_DIR)
 
 handoff-check-$(1):
-	$(HANDOFF_TOOL) check $(HANDOFF_OUT)/$(1)
+	$(HANDOFF_TOOL) check $(HANDOFF_OUT)/$(1) --project $(PROJECT_DIR)
 
 .PHONY: handoff-inputs-$(1) handoff-$(1) handoff-check-$(1)
 endef
@@ -163,8 +216,9 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # Bad inputs of the checks, on hard-linked copies of the base folder: a file
-# changed at its size (one load), a file added and a file removed must each
-# fail the manifest check (exit 1), a constraint on a port that does not exist
+# changed at its size (one load), a file added, a file removed and a manifest
+# whose SHA-256 of an input script is not that of the commit must each fail the
+# manifest check (exit 1), a constraint on a port that does not exist
 # must fail the reading of the constraints, and a missing input must stop the
 # packing. A changed file is written anew, so that the base folder's own copy
 # stays as it is.
@@ -178,7 +232,7 @@ handoff_expect_fail = status=0; $(1) > $(HANDOFF_BAD)/$(2).log 2>&1 || status=$$
 handoff-check-bad:
 	@test -f $(HANDOFF_OUT)/base/manifest.json || { echo "no base revision folder in $(HANDOFF_OUT): run make handoff"; exit 1; }
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	@for case in changed added removed; do cp -al $(HANDOFF_OUT)/base $(HANDOFF_BAD)/$$case; done
+	@for case in changed added removed input_hash; do cp -al $(HANDOFF_OUT)/base $(HANDOFF_BAD)/$$case; done
 	@cp $(HANDOFF_BAD)/changed/$(HANDOFF_BAD_SDC) $(HANDOFF_BAD)/changed.sdc
 	@sed -i '0,/-pin_load 4.0000/s//-pin_load 5.0000/' $(HANDOFF_BAD)/changed.sdc
 	@mv $(HANDOFF_BAD)/changed.sdc $(HANDOFF_BAD)/changed/$(HANDOFF_BAD_SDC)
@@ -187,6 +241,11 @@ handoff-check-bad:
 	@$(call handoff_expect_fail,$(HANDOFF_TOOL) check $(HANDOFF_BAD)/changed,changed)
 	@$(call handoff_expect_fail,$(HANDOFF_TOOL) check $(HANDOFF_BAD)/added,added)
 	@$(call handoff_expect_fail,$(HANDOFF_TOOL) check $(HANDOFF_BAD)/removed,removed)
+	@rm $(HANDOFF_BAD)/input_hash/manifest.json
+	@$(PYTHON) -c 'import json, sys; manifest = json.load(open(sys.argv[1])); \
+	  manifest["inputs"]["flow/gds.py"]["sha256"] = "0" * 64; json.dump(manifest, open(sys.argv[2], "w"), indent=2)' \
+	  $(HANDOFF_OUT)/base/manifest.json $(HANDOFF_BAD)/input_hash/manifest.json
+	@$(call handoff_expect_fail,$(HANDOFF_TOOL) check $(HANDOFF_BAD)/input_hash --project $(PROJECT_DIR),input_hash)
 	@cp $(HANDOFF_OUT)/base/$(HANDOFF_BAD_SDC) $(HANDOFF_BAD)/unknown_port.sdc
 	@echo 'set_input_delay 100 -clock clk [get_ports {ing_data_spare}]' >> $(HANDOFF_BAD)/unknown_port.sdc
 	@$(call handoff_expect_fail,PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(HANDOFF_OUT)/base/tsf_slice/tsf_slice.v TOP=tsf_slice \
@@ -194,6 +253,6 @@ handoff-check-bad:
 	@$(call handoff_expect_fail,$(HANDOFF_TOOL) pack --out $(HANDOFF_BAD)/missing_input --revision base --project $(PROJECT_DIR) \
 	  $(addprefix --file ,$(patsubst tsf_top/tsf_top.v=%,tsf_top/tsf_top.v=%.missing,$(handoff_files_base))),missing_input)
 	@test ! -e $(HANDOFF_BAD)/missing_input || { echo "bad input missing_input: a folder was written"; exit 1; }
-	@rm -rf $(HANDOFF_BAD)/changed $(HANDOFF_BAD)/added $(HANDOFF_BAD)/removed
+	@rm -rf $(HANDOFF_BAD)/changed $(HANDOFF_BAD)/added $(HANDOFF_BAD)/removed $(HANDOFF_BAD)/input_hash
 
 .PHONY: handoff handoff-check-bad

@@ -55,6 +55,28 @@ def sha256_of(path):
     return digest.hexdigest()
 
 
+# Inputs are named by their path in the project where they stand in it, so that
+# a view can be traced to committed files, and by their full path elsewhere.
+def input_name(path, project):
+    real = os.path.realpath(path)
+    root = os.path.realpath(project)
+    if real.startswith(root + os.sep):
+        return os.path.relpath(real, root)
+    return os.path.abspath(path)
+
+
+def hash_inputs(paths, project, table):
+    names = []
+    for path in paths:
+        if not os.path.isfile(path):
+            raise SystemExit(f"handoff: missing input {path}")
+        name = input_name(path, project)
+        if name not in table:
+            table[name] = {"sha256": sha256_of(path), "bytes": os.path.getsize(path)}
+        names.append(name)
+    return names
+
+
 def copy_hashed(source, destination):
     digest = hashlib.sha256()
     os.makedirs(os.path.dirname(destination), exist_ok=True)
@@ -221,12 +243,30 @@ def pack(arguments):
     changes = pairs(arguments.change, "--change")
     reports = pairs(arguments.report, "--report")
     bases = dict(pairs(arguments.base_layout, "--base-layout"))
+    made_from = {}
+    for path in arguments.made_from:
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) == 2:
+                    made_from.setdefault(words[0], []).append(words[1])
+                elif words:
+                    raise SystemExit(f"handoff: {path}: expected DESTINATION INPUT, got {line.strip()}")
 
     needed = [(source, destination) for destination, source in files]
     needed += [(path, f"final stage of {level}") for level, path in finals]
     needed += [(path, f"layout change of {level}") for level, path in changes]
+    needed += [(path, f"input of {destination}") for destination, paths in made_from.items() for path in paths]
     missing = [(source, use) for source, use in needed if not os.path.isfile(source)]
     destinations = [destination for destination, _ in files]
+    unknown = sorted(set(made_from) - set(destinations))
+    for name in unknown:
+        print(f"handoff: inputs are given for {name}, which is not packed", file=sys.stderr)
+    unsourced = sorted(set(destinations) - set(made_from)) if made_from else []
+    for name in unsourced:
+        print(f"handoff: no inputs are given for {name}", file=sys.stderr)
+    if unknown or unsourced:
+        raise SystemExit(1)
     duplicates = sorted({name for name in destinations if destinations.count(name) > 1})
     if missing or duplicates:
         for source, use in missing:
@@ -250,6 +290,10 @@ def pack(arguments):
         digest = copy_hashed(source, copy)
         entries.append({"path": destination, "bytes": os.path.getsize(copy), "sha256": digest,
                         "source": os.path.abspath(source)})
+    inputs = {}
+    for entry in entries:
+        if entry["path"] in made_from:
+            entry["made_from"] = hash_inputs(made_from[entry["path"]], arguments.project, inputs)
 
     manifest = {"design": "Neepawa-TSF", "revision": arguments.revision,
                 "written": utc(datetime.datetime.now().timestamp()), "commit": commit_of(arguments.project)}
@@ -274,6 +318,9 @@ def pack(arguments):
         levels.setdefault(level, {})["final_stage"] = final_stage(path)
     for level, path in changes:
         record = layout_change(path)
+        if not record["figures"].get("inputs"):
+            raise SystemExit(f"handoff: the layout change record {path} holds no input hashes; "
+                             "make its layout change again")
         if level in bases:
             record["base_layout"] = os.path.abspath(bases[level])
             record["start_is_base_layout"] = (record["start"] is not None and
@@ -288,6 +335,7 @@ def pack(arguments):
         if levels[level]["signoff"]["status"] == "missing":
             print(f"handoff: note: {arguments.revision} {level} has no sign-off report at {path}", file=sys.stderr)
     manifest["levels"] = levels
+    manifest["inputs"] = dict(sorted(inputs.items()))
 
     write_readme(folder, manifest)
     readme = os.path.join(folder, README)
@@ -341,12 +389,72 @@ def check(arguments):
     if manifest.get("file_count") != len(listed):
         faults.append(f"the manifest counts {manifest.get('file_count')} files and lists {len(listed)}")
 
+    inputs = manifest.get("inputs", {})
+    for name, entry in sorted(listed.items()):
+        for source in entry.get("made_from", []):
+            if source not in inputs:
+                faults.append(f"{name}: its input {source} has no entry in the manifest's inputs")
+    if arguments.project:
+        faults += traced_faults(manifest, arguments.project)
+    else:
+        print("handoff check: inputs not compared with the project's commit (no --project)")
+
     for fault in faults:
         print(f"handoff check: {fault}")
     if faults:
         print(f"handoff check: {folder} FAILS ({len(faults)} faults)")
         return 1
     print(f"handoff check: {folder} passes: {len(listed)} files, every SHA-256 as listed")
+    return 0
+
+
+# Inputs inside the project must be the files of the commit that the folder was
+# packed from, both those of the views and those that the layout change recorded.
+def committed_sha256(project, commit, name, cache):
+    if name not in cache:
+        result = subprocess.run(["git", "-C", project, "--no-optional-locks", "show", f"{commit}:{name}"],
+                                capture_output=True)
+        cache[name] = hashlib.sha256(result.stdout).hexdigest() if result.returncode == 0 else None
+    return cache[name]
+
+
+def traced_faults(manifest, project):
+    commit = manifest.get("commit", {}).get("commit")
+    if not commit:
+        return ["the manifest names no commit"]
+    recorded = [(f"input {name}", name, entry.get("sha256")) for name, entry in manifest.get("inputs", {}).items()]
+    for level, record in manifest.get("levels", {}).items():
+        change = record.get("layout_change")
+        if change:
+            for entry in change["figures"].get("inputs", []):
+                recorded.append((f"layout change of {level}: input {entry.get('path')}", entry.get("path"),
+                                 entry.get("sha256")))
+    faults = []
+    cache = {}
+    for label, name, digest in recorded:
+        if not name or os.path.isabs(name):
+            continue
+        committed = committed_sha256(project, commit, name, cache)
+        if committed is None:
+            faults.append(f"{label}: not in commit {commit[:12]}")
+        elif committed != digest:
+            faults.append(f"{label}: SHA-256 differs from commit {commit[:12]}")
+    return faults
+
+
+# Input hashes of a layout change, added to its record after the change
+def record(arguments):
+    with open(arguments.record) as stream:
+        figures = json.load(stream)
+    table = {}
+    names = hash_inputs(arguments.paths, arguments.project, table)
+    figures["inputs"] = [{"path": name, **table[name]} for name in names]
+    temporary = arguments.record + ".new"
+    with open(temporary, "w") as stream:
+        json.dump(figures, stream, indent=2)
+        stream.write("\n")
+    os.replace(temporary, arguments.record)
+    print(f"{arguments.record}: SHA-256 of {len(names)} inputs")
     return 0
 
 
@@ -371,9 +479,17 @@ def main():
     packer.add_argument("--change", action="append", default=[], help="LEVEL=eco.json")
     packer.add_argument("--base-layout", action="append", default=[], help="LEVEL=database the change starts from")
     packer.add_argument("--report", action="append", default=[], help="LEVEL=sign-off report.json")
+    packer.add_argument("--made-from", action="append", default=[],
+                        help="file of DESTINATION INPUT lines: the scripts and inputs that made each file")
 
     checker = commands.add_parser("check")
     checker.add_argument("folder")
+    checker.add_argument("--project", help="checkout whose commits the inputs are compared with")
+
+    recorder = commands.add_parser("record")
+    recorder.add_argument("--record", required=True, help="JSON record of a layout change")
+    recorder.add_argument("--project", required=True)
+    recorder.add_argument("paths", nargs="+")
 
     requirer = commands.add_parser("require")
     requirer.add_argument("paths", nargs="*")
@@ -384,6 +500,8 @@ def main():
         return 0
     if arguments.command == "check":
         return check(arguments)
+    if arguments.command == "record":
+        return record(arguments)
     return require(arguments)
 
 
