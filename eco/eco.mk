@@ -152,6 +152,7 @@ respin-signoff:
 	signoff run signoff/respin/tsf_slice.toml
 	signoff run signoff/respin/tsf_top.toml
 	$(MAKE) check-flat-timing-respin
+	$(MAKE) -k respin-four-state
 
 # Bad input of the gate count: the slice's change, which takes 11 gates, must
 # stop before any rewiring when the limit is lowered to 11.
