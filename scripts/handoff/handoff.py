@@ -39,6 +39,8 @@ CORNERS_NOTE = (
 )
 
 NOT_INCLUDED = [
+    "The placement blockages of the top, which the GDS merge writes on a layer that the kit does not name "
+    "(31/0). The GDS files leave that layer out.",
     "Timing views of the SRAMs beyond the kit's own, which are typical only.",
     "A netlist with the physical cells (taps and fill) for LVS. The netlists hold logic cells and macros.",
     "Parasitics from a separate extraction at each corner, since the kit has one extraction model.",
@@ -232,7 +234,9 @@ def write_readme(folder, manifest):
         lines += textwrap.wrap(item, width=78, initial_indent="* ",
                                subsequent_indent="  ", break_on_hyphens=False)
     lines += [""] + paragraph(f"``{MANIFEST}`` lists every other file of this folder with its size and "
-                              "SHA-256, and the runs that the files come from.")
+                              "SHA-256, the scripts and inputs that made it with theirs, and the runs that "
+                              "the files come from. Inputs inside the project are named by their path there "
+                              "and are those of the commit above.")
     with open(os.path.join(folder, README), "w") as stream:
         stream.write("\n".join(lines))
 
