@@ -279,6 +279,11 @@ def pack(arguments):
             print(f"handoff: {name} is named twice", file=sys.stderr)
         raise SystemExit(1)
 
+    for level, path in changes:
+        if not read_json(path).get("inputs"):
+            raise SystemExit(f"handoff: the layout change record {path} holds no input hashes, "
+                             f"so the layout change of {level} must be made again")
+
     folder = os.path.abspath(arguments.out)
     if os.path.exists(folder):
         if os.listdir(folder) and not os.path.isfile(os.path.join(folder, MANIFEST)):
@@ -322,9 +327,6 @@ def pack(arguments):
         levels.setdefault(level, {})["final_stage"] = final_stage(path)
     for level, path in changes:
         record = layout_change(path)
-        if not record["figures"].get("inputs"):
-            raise SystemExit(f"handoff: the layout change record {path} holds no input hashes; "
-                             "make its layout change again")
         if level in bases:
             record["base_layout"] = os.path.abspath(bases[level])
             record["start_is_base_layout"] = (record["start"] is not None and
