@@ -218,7 +218,8 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 # Bad inputs of the checks, on hard-linked copies of the base folder: a file
 # changed at its size (one load), a file added, a file removed and a manifest
 # whose SHA-256 of an input script is not that of the commit must each fail the
-# manifest check (exit 1), a constraint on a port that does not exist
+# manifest check (exit 1), a layout change record without input sums must stop
+# the packing, a constraint on a port that does not exist
 # must fail the reading of the constraints, and a missing input must stop the
 # packing. A changed file is written anew, so that the base folder's own copy
 # stays as it is.
@@ -253,6 +254,11 @@ handoff-check-bad:
 	@$(call handoff_expect_fail,$(HANDOFF_TOOL) pack --out $(HANDOFF_BAD)/missing_input --revision base --project $(PROJECT_DIR) \
 	  $(addprefix --file ,$(patsubst tsf_top/tsf_top.v=%,tsf_top/tsf_top.v=%.missing,$(handoff_files_base))),missing_input)
 	@test ! -e $(HANDOFF_BAD)/missing_input || { echo "bad input missing_input: a folder was written"; exit 1; }
+	@$(PYTHON) -c 'import json, sys; record = json.load(open(sys.argv[1])); record.pop("inputs", None); \
+	  json.dump(record, open(sys.argv[2], "w"), indent=2)' $(call HANDOFF_CHANGE,tsf_slice) $(HANDOFF_BAD)/no_input_sums.json
+	@$(call handoff_expect_fail,$(HANDOFF_TOOL) pack --out $(HANDOFF_BAD)/no_input_sums --revision respin --project $(PROJECT_DIR) \
+	  --file tsf_slice/eco_report.txt=$(HANDOFF_RESPIN)/tsf_slice/eco_report.txt --change tsf_slice=$(HANDOFF_BAD)/no_input_sums.json,no_input_sums)
+	@test ! -e $(HANDOFF_BAD)/no_input_sums || { echo "bad input no_input_sums: a folder was written"; exit 1; }
 	@rm -rf $(HANDOFF_BAD)/changed $(HANDOFF_BAD)/added $(HANDOFF_BAD)/removed $(HANDOFF_BAD)/input_hash
 
 .PHONY: handoff handoff-check-bad
