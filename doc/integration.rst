@@ -237,7 +237,8 @@ fabric folder is the base's, file for file.
 File                           Contents
 =============================  ===============================================
 ``<level>.gds``                Layout with the kit's cells merged in. The
-                               top's holds the partitions' own GDS.
+                               top's holds the partitions' own GDS. Layer
+                               31/0 is left out (below).
 ``<level>.lef``                Abstract for placing the level as a block
 ``<level>_<corner>.lib``       Timing view at ``slow`` (SS, 0.63 V, 100 C),
                                ``fast`` (FF, 0.77 V, 0 C) and ``typical``
@@ -251,7 +252,8 @@ File                           Contents
 ``eco/``                       Respin only: the RTL, testbench and model
                                patches and the layout change scripts
 ``README.rst``                 Commit, sign-off verdicts and what is left out
-``manifest.json``              Size and SHA-256 of every other file, and the
+``manifest.json``              Size and SHA-256 of every other file, the
+                               scripts and inputs that made each one, and the
                                runs that the files come from
 =============================  ===============================================
 
@@ -261,6 +263,57 @@ final stage, for a changed level those of the layout change too, and the
 verdict of the level's sign-off report, or says plainly that the report is
 missing. ``make handoff`` ends by checking every folder against its manifest,
 and stops when an input file is missing.
+
+Every file in the manifest lists the scripts and inputs that made it, each
+with its SHA-256, so a view can be traced to the project's files:
+
+=============================  ===============================================
+File                           Made from
+=============================  ===============================================
+``<level>.gds``                The merge script, the level's DEF, the kit's
+                               layer map, technology LEF, cell LEFs and cell
+                               GDS, the memories' LEFs or, at the top, the
+                               partitions' LEF and GDS, and the script that
+                               takes out the placement blockages (below)
+``<level>.lef``, ``.lib``      The views script, the flow's common script and
+                               settings, the constraints, the routed database
+                               and its parasitics, and at the top the
+                               partitions' views
+``<level>.v``, ``.spef``       In the base, every file of the flow and the
+                               constraints, the synthesis script, the route
+                               stage's hook and the RTL. In a changed level,
+                               the inputs that its layout change recorded.
+``<level>.<mode>.sdc``         The constraint writer, the mode's constraint
+                               files, the flow's common script and settings,
+                               the routed database and its parasitics, and at
+                               the top the partitions' views
+=============================  ===============================================
+
+A layout change adds the same record to its ``eco.json`` when it ends: the
+start database, the change and hold scripts, the flow's common script and
+settings, the constraints, the wiring check hook and, at the top, the
+partitions' views of the same revision. Inputs inside the project are named
+by their path there, and ``make handoff`` fails when one of them differs from
+the file at the commit that the folder was packed from. A view made from a
+script with local changes therefore cannot be handed over. The base's layouts
+were made by the whole flow over many stages, so their list is every file
+that the flow reads. Their sums are taken when the folder is packed and show
+the files of that commit. That the layouts are current with those files rests
+on the flow's own stamps, which redo a stage whenever the sums of its inputs
+change.
+
+The merge that writes each GDS reads the DEF with the kit's reader settings,
+which turn the DEF's placement blockages into shapes on a layer of the
+reader's own (``PLACEMENT_BLK``). The kit's layer map does not name that
+layer, so the reader gives it a number of its own, here 31/0. Only the top has
+placement blockages: the five soft ones that keep its cells out of the
+channels. The layer is an artifact of the merge and no mask, so the hand-off
+writes its copy of each GDS without any layer that the kit does not name,
+provided that such a layer holds exactly the DEF's placement blockages. Any
+other unnamed layer stops the hand-off. Nothing else changes: on the base's
+top the copy holds the same 468 cells and the same shapes on each of the
+other 48 layers. The GDS that sign-off reads still holds the layer, as does
+the respin's top, because the merge step of the flow is unchanged.
 
 The top's LEF and Liberty views are written from its routed database as the
 partitions' are, one corner a session, with the partitions' views of the

@@ -475,4 +475,19 @@ itself and the testbench does not reach inside the design. The lock cycles,
 the page cycles and the flag's cycle were seen once in a simulation with
 monitors added to a copy of the RTL (slices locked from port cycle 4, the
 fabric from 5, every page flipped at port cycle 0, the flag high from
-2s + 17). The respin cases run in Verilator only.
+2s + 17).
+
+Every run of the patched bench also passes in the four-state simulator on the
+patched RTL, and the respin's three cases pass there on the changed netlists,
+as does the reset check of the top and the slice (``eco/README.rst``, section
+Runs).
+
+The respin's cases cannot be made shorter by arming nearer a frame boundary.
+The timebase counts its frames from the ``frame_ref`` pulse that starts it, so
+the first frame boundary comes 256 periods (131,072 cycles) after each start,
+whatever the period of the arm. Each case needs page 1 active before it has
+traffic, which takes that first boundary. After it, ``respin_switchover``
+needs the boundary at 768 that its arm in ``PERIOD`` 255 asks for, and
+``respin_reset`` needs the first boundary of the count that restarts after its
+core reset. Past those boundaries each case holds only its own checks, about
+30 periods in ``respin_flag`` and fewer in the others.

@@ -52,6 +52,12 @@ Target                  What it does
                         passes only when each listed run fails on them: the base RTL
                         (all respin cases), the switchover change alone (``respin_flag``)
                         and the flag alone (``respin_switchover``, ``respin_reset``).
+``respin-four-state``   Runs the patched bench in the four-state simulator: every run on
+                        the patched RTL (``respin-bench-four-state``), the respin's cases
+                        on the changed netlists (``respin-bench-four-state-netlist``), and
+                        the reset check on both (``check-reset-x-respin``).
+``respin-bench-four-``  Runs ``respin_flag`` on the base RTL in the four-state simulator
+``state-bad``           and passes only when it fails.
 ======================  =====================================================================
 
 Cases
@@ -121,6 +127,41 @@ Flag alone                  ``respin_switchover``   as on the base
 Flag alone                  ``respin_reset``        as on the base
 ==========================  ======================  =====================================================
 
+Four-state runs
+~~~~~~~~~~~~~~~
+
+``make respin-four-state`` at commit ``34f40a6`` ran the patched bench and
+the reset check in the four-state simulator. The netlists are the changed
+slice and top of the release run ``release_1`` with the base's routed fabric,
+simulated with the kit's cell models and with timing off. Every run used four
+threads on a shared machine (load 13 to 20 on 15 cores):
+
+==============================  ===================================  ===============
+Run                             Design                               Result
+==============================  ===================================  ===============
+All fifteen bench runs          patched RTL                          pass, 0.7 to
+                                                                     5.9 s each
+``respin_flag``                 changed netlists                     pass, 71 s
+``respin_reset``                changed netlists                     pass, 88 s
+``respin_switchover``           changed netlists                     pass, 603 s
+``reset_x_tb``                  patched RTL, changed netlists        pass
+``reset_x_slice_tb``            patched RTL, changed slice           pass
+``respin_flag`` (bad input)     base RTL                             fails, as it
+                                                                     must
+==============================  ===================================  ===============
+
+Each reset check releases the resets in cycle 64 and finds no control output
+unknown from cycle 328 (top) or 325 (slice) to 3,656. On the base RTL the
+flag's case fails at cycle 135,567, where a slice's ``STATUS`` read (node 6)
+returns 0x0006 and 0x8006 is due.
+
+On the netlists the simulator took between 660 and 3,100 cycles a second,
+slowest under full traffic (``respin_switchover``, 8,260 beats). The base
+runs in their frame-timed form hold 3.2 million more cycles, so the whole
+bench would take far longer than 20 minutes there. By default the netlists
+therefore run only the respin's three cases, and ``RESPIN_FOUR_STATE_NETLIST_RUNS``
+names others.
+
 Open items
 ----------
 
@@ -138,7 +179,8 @@ Open items
   (``runs/release_1.rst``).
 * Some rules cannot be aimed from the ports or made there at all, and are
   checked only by reading the RTL (respin document, section Verification).
-* The patched testbench was not run in the four-state simulator.
+* On the changed netlists the four-state simulator runs only the respin's
+  cases by default (see Runs).
 
 Layout change
 -------------
@@ -441,8 +483,9 @@ takes the changed slice's GDS and the fabric's from ``ECO_FABRIC_GDS``.
 Target                 What it does
 =====================  ================================================================
 ``eco-tsf_slice``      Runs the change and writes the database, DEF, netlist, SPEF,
-                       ``eco_report.txt`` and ``eco.json``. It fails when the change
-                       is not clean.
+                       ``eco_report.txt`` and ``eco.json``, to which it adds the
+                       SHA-256 of every input of the session. It fails when the
+                       change is not clean.
 ``eco-gds-tsf_slice``  Merges the changed DEF with the cell layouts, as the base's GDS
                        is made.
 ``eco-xor-tsf_slice``  XOR of the changed GDS against the base's with
@@ -466,8 +509,9 @@ Target                 What it does
 ``respin-signoff``     Runs all of the above, then a whole sign-off of the changed slice
                        and top (the top reads the changed slice's views, written from
                        its changed layout as the base's are), and flat timing of the
-                       respin (``check-flat-timing-respin``). ``make signoff`` runs it
-                       after the base's sign-off.
+                       respin (``check-flat-timing-respin``), and ends with the
+                       four-state runs (``respin-four-state``). ``make signoff`` runs
+                       it after the base's sign-off.
 =====================  ================================================================
 
 The XOR reads the layer names from the kit's KLayout layer properties and
@@ -480,9 +524,19 @@ Not done
 
 * The top's GDS holds a layer that the kit's layer map does not name
   (31/0): the five soft placement blockages of the channels, which the GDS
-  writer takes from the DEF. The XOR passes over such a layer only where both
+  merge takes from the DEF (Neepawa-TSF integration notes, section Hand-off
+  views). The XOR passes over such a layer only where both
   files hold the same shapes on it, and stops otherwise. On the final layouts
   it is the same in both files, and all 19 layers through M1 are identical.
-* ``eco.json`` records the change's figures but not the hashes of the
-  scripts that made it, so the hand-off's manifest cannot show which script
-  made a changed layout.
+  The hand-off's copy of each GDS leaves the layer out.
+* The release's ``eco.json`` files were written before the make rule added
+  the SHA-256 of the change's inputs (the start database, the change and hold
+  scripts, the flow's common script and settings, the constraints, the wiring
+  check hook and, at the top, the partitions' views). The layout changes were
+  not run again, so the new record was made only on copies of the release
+  records. ``make handoff`` at commit ``7e231ff``, on the release run's
+  layouts with those copies, packed both revisions (34 and 44 files) and
+  held each to its manifest and to the commit. No router session ran,
+  because the input sums of the constraint files and the top's views were
+  those of the release. ``make handoff-check-bad`` saw all seven bad inputs
+  fail.
