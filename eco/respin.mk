@@ -128,10 +128,9 @@ $(foreach variant,$(RESPIN_BAD_VARIANTS),$(eval $(call respin_bad_rules,$(varian
 respin-bench-bad: $(foreach variant,$(RESPIN_BAD_VARIANTS),respin-bench-bad-$(variant))
 
 # Four-state runs of the patched bench
-# The netlist runs take the changed slice and top with the base's fabric. Gate-level
-# simulation of a frame-timed run takes about a minute per 150,000 cycles on four
-# threads, so the whole bench would take about half an hour there. By default the
-# netlists run the respin's own cases, and the reset check covers the rest.
+# The netlist runs take the changed slice and top with the base's fabric. A frame-timed
+# run takes minutes there (ten for respin_switchover on four threads), so by default the
+# netlists run only the respin's own cases.
 include tests/scan_shift/cell_models.mk
 
 RESPIN_FOUR_STATE := $(RESPIN_BUILD)/four_state
