@@ -200,7 +200,7 @@ handoff-$(1): handoff-inputs-$(1) $(HANDOFF_WORK)/$(1)/tsf_top/views/tsf_top.lef
 		$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 		$(addprefix $(HANDOFF_WORK)/$(1)/$(level)/sdc/$(level).$(mode),.sdc .read)))
 	@$(if $(filter respin,$(1)),$(if $(RESPIN_PATCHES),true,echo "handoff: RESPIN_PATCHES of eco/respin.mk is empty"; exit 1),true)
-	$$(file >$(HANDOFF_WORK)/$(1)/made_from.txt,$$(handoff_made_from_$(1)))
+	@$$(file >$(HANDOFF_WORK)/$(1)/made_from.txt,$$(handoff_made_from_$(1)))
 	$(HANDOFF_TOOL) pack --out $(HANDOFF_OUT)/$(1) --revision $(1) --project $(PROJECT_DIR) \
 	  --checkout $(HANDOFF_CHECKOUT_$(1)) $(addprefix --file ,$(handoff_files_$(1))) $(handoff_records_$(1)) \
 	  --made-from $(HANDOFF_WORK)/$(1)/made_from.txt
