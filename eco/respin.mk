@@ -160,12 +160,15 @@ $(RESPIN_FOUR_STATE)/rtl/files.f: $(RESPIN_BUILD)/copy.done
 	@mkdir -p $(@D)
 	@printf '%s\n' $(call respin_sources,$(RESPIN_BUILD)) > $@
 
+# The bench is listed before the cell models. Their `timescale 1ns/10ps would
+# otherwise carry over to it and round its clock edges to 10 ps, so that clk
+# drifts against ring_clk and the runs around resets fail.
 $(RESPIN_FOUR_STATE)/netlist/files.f: $(RESPIN_BUILD)/copy.done $(CHECK_CELL_MODELS) FORCE
 	@mkdir -p $(@D)
 	@for netlist in $(RESPIN_NETLISTS); do \
 	  test -f $$netlist || { echo "FAIL respin four-state: no netlist $$netlist"; exit 1; }; done
-	@printf '%s\n' $(RESPIN_BUILD)/rtl/tsf_pkg.sv $(CHECK_CELL_MODELS) $(sort $(wildcard $(RESPIN_BUILD)/rtl/models/*.sv)) \
-	  $(RESPIN_NETLISTS) $(RESPIN_BUILD)/tb/tsf_tb.sv > $@
+	@printf '%s\n' $(RESPIN_BUILD)/rtl/tsf_pkg.sv $(RESPIN_BUILD)/tb/tsf_tb.sv $(CHECK_CELL_MODELS) \
+	  $(sort $(wildcard $(RESPIN_BUILD)/rtl/models/*.sv)) $(RESPIN_NETLISTS) > $@
 
 respin-bench-four-state: $(RESPIN_FOUR_STATE)/rtl/files.f respin-vectors
 	$(call respin_four_state_runs,$(RESPIN_FOUR_STATE)/rtl,sim_four_state,$(RESPIN_RUNS))
