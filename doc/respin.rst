@@ -477,10 +477,9 @@ monitors added to a copy of the RTL (slices locked from port cycle 4, the
 fabric from 5, every page flipped at port cycle 0, the flag high from
 2s + 17).
 
-Every run of the patched bench also passes in the four-state simulator on the
-patched RTL, and the respin's three cases pass there on the changed netlists,
-as does the reset check of the top and the slice (``eco/README.rst``, section
-Runs).
+Every run of the patched bench also passes in the four-state simulator, on
+the patched RTL and on the changed netlists of the slice and the top, and so
+does the reset check of both levels (``eco/README.rst``, section Runs).
 
 The respin's cases cannot be made shorter by arming nearer a frame boundary.
 The timebase counts its frames from the ``frame_ref`` pulse that starts it, so

@@ -130,37 +130,58 @@ Flag alone                  ``respin_reset``        as on the base
 Four-state runs
 ~~~~~~~~~~~~~~~
 
-``make respin-four-state`` at commit ``34f40a6`` ran the patched bench and
-the reset check in the four-state simulator. The netlists are the changed
-slice and top of the release run ``release_1`` with the base's routed fabric,
-simulated with the kit's cell models and with timing off. Every run used four
-threads on a shared machine (load 13 to 20 on 15 cores):
+``make respin-four-state`` runs the patched bench and the reset check in the
+four-state simulator. The netlists are the changed slice and top of the
+release run ``release_1`` with the base's routed fabric, simulated with the
+kit's cell models and with timing off. The RTL runs and the reset check were
+made at commit ``34f40a6`` and the netlist runs at ``1451c17``, where every
+run of the bench was made on the netlists once
+(``RESPIN_FOUR_STATE_NETLIST_RUNS``). Each
+used four threads on a shared machine under a load of 13 to 20 on 15 cores,
+so the times are rough:
 
-==============================  ===================================  ===============
-Run                             Design                               Result
-==============================  ===================================  ===============
-All fifteen bench runs          patched RTL                          pass, 0.7 to
-                                                                     5.9 s each
-``respin_flag``                 changed netlists                     pass, 71 s
-``respin_reset``                changed netlists                     pass, 88 s
-``respin_switchover``           changed netlists                     pass, 603 s
-``reset_x_tb``                  patched RTL, changed netlists        pass
-``reset_x_slice_tb``            patched RTL, changed slice           pass
-``respin_flag`` (bad input)     base RTL                             fails, as it
-                                                                     must
-==============================  ===================================  ===============
+=====================  =========  ================  ==================
+Run                    Cycles     Patched RTL       Changed netlists
+=====================  =========  ================  ==================
+``respin_flag``          148,598  pass, 3.0 s       pass, 103 s
+``respin_reset``         271,061  pass, 5.1 s       pass, 349 s
+``respin_switchover``    397,988  pass, 5.2 s       pass, 527 s
+``traffic``              267,905  pass, 4.0 s       pass, 86 s
+``switchover``           403,968  pass, 5.9 s       pass, 164 s
+``switch_faults``        396,953  pass, 5.2 s       pass, 155 s
+``jitter``               266,898  pass, 4.5 s       pass, 92 s
+``placement``            268,408  pass, 3.7 s       pass, 118 s
+``errors``               399,355  pass, 4.7 s       pass, 189 s
+``ring``                 266,909  pass, 3.2 s       pass, 183 s
+``reset_core``           136,812  pass, 2.9 s       pass, 81 s
+``reset_ring``           265,640  pass, 4.4 s       pass, 161 s
+``idle``                   5,667  pass, 0.7 s       pass, 8 s
+``workload``             286,108  pass, 4.6 s       pass, 164 s
+``hold_off``             266,792  pass, 4.1 s       pass, 122 s
+=====================  =========  ================  ==================
 
-Each reset check releases the resets in cycle 64 and finds no control output
-unknown from cycle 328 (top) or 325 (slice) to 3,656. On the base RTL the
-flag's case fails at cycle 135,567, where a slice's ``STATUS`` read (node 6)
-returns 0x0006 and 0x8006 is due.
+The reset check passes on the patched RTL and on the changed netlists, for
+the top (``reset_x_tb``, with both partitions) and for the slice
+(``reset_x_slice_tb``). Each releases the resets in cycle 64 and finds no
+control output unknown from cycle 328 (top) or 325 (slice) to 3,656. As bad
+input, ``respin-bench-four-state-bad`` runs ``respin_flag`` on the base RTL,
+where it fails at cycle 135,567: a slice's ``STATUS`` read (node 6) returns
+0x0006 and 0x8006 is due.
 
-On the netlists the simulator took between 660 and 3,100 cycles a second,
-slowest under full traffic (``respin_switchover``, 8,260 beats). The base
-runs in their frame-timed form hold 3.2 million more cycles, so the whole
-bench would take far longer than 20 minutes there. By default the netlists
-therefore run only the respin's three cases, and ``RESPIN_FOUR_STATE_NETLIST_RUNS``
-names others.
+The first netlist runs listed the kit's cell models ahead of the bench. The
+models set a time precision of 10 ps, which then held for the bench too and
+rounded its clock edges to 10 ps, so ``clk`` drifted against ``ring_clk``.
+``reset_core`` failed (the top's ``STATUS`` read sent just before the core
+reset was answered retry) and so did ``reset_ring`` (two requests went out
+more than 40 cycles late after a ring reset). The base's ``reset_core``
+failed the same way on the base's routed netlists. The bench now comes first
+in the list, and both runs pass, as does the base's ``reset_core`` on the
+base's netlists. The other runs had also passed with the drifting clock.
+
+On the netlists the simulator took between about 700 and 3,100 cycles a
+second, depending on the traffic and the machine's load. The whole
+bench took 42 minutes there, so by default the netlists run only the respin's
+three cases, and ``RESPIN_FOUR_STATE_NETLIST_RUNS`` names others.
 
 Open items
 ----------
@@ -180,7 +201,8 @@ Open items
 * Some rules cannot be aimed from the ports or made there at all, and are
   checked only by reading the RTL (respin document, section Verification).
 * On the changed netlists the four-state simulator runs only the respin's
-  cases by default (see Runs).
+  cases by default, because the whole bench takes about 40 minutes there
+  (see Runs).
 
 Layout change
 -------------
