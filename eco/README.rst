@@ -556,9 +556,9 @@ Not done
   scripts, the flow's common script and settings, the constraints, the wiring
   check hook and, at the top, the partitions' views). The layout changes were
   not run again, so the new record was made only on copies of the release
-  records. ``make handoff`` at commit ``7e231ff``, on the release run's
-  layouts with those copies, packed both revisions (34 and 44 files) and
-  held each to its manifest and to the commit. No router session ran,
-  because the input sums of the constraint files and the top's views were
-  those of the release. ``make handoff-check-bad`` saw all seven bad inputs
-  fail.
+  records. ``make handoff`` at commit ``5b94e04``, on the release run's
+  layouts with those copies, packed both revisions (34 and 44 files, with
+  105 and 120 input sums) and held each to its manifest and to the commit.
+  No router session ran, because the input sums of the constraint files and
+  the top's views were those of the release. ``make handoff-check-bad`` saw
+  all seven bad inputs fail.
