@@ -52,6 +52,12 @@ Target                  What it does
                         passes only when each listed run fails on them: the base RTL
                         (all respin cases), the switchover change alone (``respin_flag``)
                         and the flag alone (``respin_switchover``, ``respin_reset``).
+``respin-four-state``   Runs the patched bench in the four-state simulator: every run on
+                        the patched RTL (``respin-bench-four-state``), the respin's cases
+                        on the changed netlists (``respin-bench-four-state-netlist``), and
+                        the reset check on both (``check-reset-x-respin``).
+``respin-bench-four-``  Runs ``respin_flag`` on the base RTL in the four-state simulator
+``state-bad``           and passes only when it fails.
 ======================  =====================================================================
 
 Cases
@@ -121,6 +127,62 @@ Flag alone                  ``respin_switchover``   as on the base
 Flag alone                  ``respin_reset``        as on the base
 ==========================  ======================  =====================================================
 
+Four-state runs
+~~~~~~~~~~~~~~~
+
+``make respin-four-state`` runs the patched bench and the reset check in the
+four-state simulator. The netlists are the changed slice and top of the
+release run ``release_1`` with the base's routed fabric, simulated with the
+kit's cell models and with timing off. The RTL runs and the reset check were
+made at commit ``34f40a6`` and the netlist runs at ``1451c17``, where every
+run of the bench was made on the netlists once
+(``RESPIN_FOUR_STATE_NETLIST_RUNS``). Each
+used four threads on a shared machine under a load of 13 to 20 on 15 cores,
+so the times are rough:
+
+=====================  =========  ================  ==================
+Run                    Cycles     Patched RTL       Changed netlists
+=====================  =========  ================  ==================
+``respin_flag``          148,598  pass, 3.0 s       pass, 103 s
+``respin_reset``         271,061  pass, 5.1 s       pass, 349 s
+``respin_switchover``    397,988  pass, 5.2 s       pass, 527 s
+``traffic``              267,905  pass, 4.0 s       pass, 86 s
+``switchover``           403,968  pass, 5.9 s       pass, 164 s
+``switch_faults``        396,953  pass, 5.2 s       pass, 155 s
+``jitter``               266,898  pass, 4.5 s       pass, 92 s
+``placement``            268,408  pass, 3.7 s       pass, 118 s
+``errors``               399,355  pass, 4.7 s       pass, 189 s
+``ring``                 266,909  pass, 3.2 s       pass, 183 s
+``reset_core``           136,812  pass, 2.9 s       pass, 81 s
+``reset_ring``           265,640  pass, 4.4 s       pass, 161 s
+``idle``                   5,667  pass, 0.7 s       pass, 8 s
+``workload``             286,108  pass, 4.6 s       pass, 164 s
+``hold_off``             266,792  pass, 4.1 s       pass, 122 s
+=====================  =========  ================  ==================
+
+The reset check passes on the patched RTL and on the changed netlists, for
+the top (``reset_x_tb``, with both partitions) and for the slice
+(``reset_x_slice_tb``). Each releases the resets in cycle 64 and finds no
+control output unknown from cycle 328 (top) or 325 (slice) to 3,656. As bad
+input, ``respin-bench-four-state-bad`` runs ``respin_flag`` on the base RTL,
+where it fails at cycle 135,567: a slice's ``STATUS`` read (node 6) returns
+0x0006 and 0x8006 is due.
+
+The first netlist runs listed the kit's cell models ahead of the bench. The
+models set a time precision of 10 ps, which then held for the bench too and
+rounded its clock edges to 10 ps, so ``clk`` drifted against ``ring_clk``.
+``reset_core`` failed (the top's ``STATUS`` read sent just before the core
+reset was answered retry) and so did ``reset_ring`` (two requests went out
+more than 40 cycles late after a ring reset). The base's ``reset_core``
+failed the same way on the base's routed netlists. The bench now comes first
+in the list, and both runs pass, as does the base's ``reset_core`` on the
+base's netlists. The other runs had also passed with the drifting clock.
+
+On the netlists the simulator took between about 700 and 3,100 cycles a
+second, depending on the traffic and the machine's load. The whole
+bench took 42 minutes there, so by default the netlists run only the respin's
+three cases, and ``RESPIN_FOUR_STATE_NETLIST_RUNS`` names others.
+
 Open items
 ----------
 
@@ -138,7 +200,9 @@ Open items
   (``runs/release_1.rst``).
 * Some rules cannot be aimed from the ports or made there at all, and are
   checked only by reading the RTL (respin document, section Verification).
-* The patched testbench was not run in the four-state simulator.
+* On the changed netlists the four-state simulator runs only the respin's
+  cases by default, because the whole bench takes about 40 minutes there
+  (see Runs).
 
 Layout change
 -------------
@@ -441,8 +505,9 @@ takes the changed slice's GDS and the fabric's from ``ECO_FABRIC_GDS``.
 Target                 What it does
 =====================  ================================================================
 ``eco-tsf_slice``      Runs the change and writes the database, DEF, netlist, SPEF,
-                       ``eco_report.txt`` and ``eco.json``. It fails when the change
-                       is not clean.
+                       ``eco_report.txt`` and ``eco.json``, to which it adds the
+                       SHA-256 of every input of the session. It fails when the
+                       change is not clean.
 ``eco-gds-tsf_slice``  Merges the changed DEF with the cell layouts, as the base's GDS
                        is made.
 ``eco-xor-tsf_slice``  XOR of the changed GDS against the base's with
@@ -466,8 +531,9 @@ Target                 What it does
 ``respin-signoff``     Runs all of the above, then a whole sign-off of the changed slice
                        and top (the top reads the changed slice's views, written from
                        its changed layout as the base's are), and flat timing of the
-                       respin (``check-flat-timing-respin``). ``make signoff`` runs it
-                       after the base's sign-off.
+                       respin (``check-flat-timing-respin``), and ends with the
+                       four-state runs (``respin-four-state``). ``make signoff`` runs
+                       it after the base's sign-off.
 =====================  ================================================================
 
 The XOR reads the layer names from the kit's KLayout layer properties and
@@ -480,9 +546,19 @@ Not done
 
 * The top's GDS holds a layer that the kit's layer map does not name
   (31/0): the five soft placement blockages of the channels, which the GDS
-  writer takes from the DEF. The XOR passes over such a layer only where both
+  merge takes from the DEF (Neepawa-TSF integration notes, section Hand-off
+  views). The XOR passes over such a layer only where both
   files hold the same shapes on it, and stops otherwise. On the final layouts
   it is the same in both files, and all 19 layers through M1 are identical.
-* ``eco.json`` records the change's figures but not the hashes of the
-  scripts that made it, so the hand-off's manifest cannot show which script
-  made a changed layout.
+  The hand-off's copy of each GDS leaves the layer out.
+* The release's ``eco.json`` files were written before the make rule added
+  the SHA-256 of the change's inputs (the start database, the change and hold
+  scripts, the flow's common script and settings, the constraints, the wiring
+  check hook and, at the top, the partitions' views). The layout changes were
+  not run again, so the new record was made only on copies of the release
+  records. ``make handoff`` at commit ``5b94e04``, on the release run's
+  layouts with those copies, packed both revisions (34 and 44 files, with
+  105 and 120 input sums) and held each to its manifest and to the commit.
+  No router session ran, because the input sums of the constraint files and
+  the top's views were those of the release. ``make handoff-check-bad`` saw
+  all seven bad inputs fail.
