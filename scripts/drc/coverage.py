@@ -97,6 +97,7 @@ def collect(folder):
     if "drc_violations" not in figures:
         raise CoverageError(f"{report_path} has no drc_violations figure")
     return {
+        "generator": "scripts/drc/coverage.py collect",
         "folder": str(folder),
         "status": drc.get("status"),
         "violations": figures["drc_violations"]["value"],
