@@ -20,21 +20,23 @@ one difference follows one inserted window that shifts the rest of the list.
 Coverage
 --------
 
-The further draws ran with ``make`` at commit 50acc25 (its sign-off
-configurations are those of release 1.0 and 1.0.1), on the layouts of the
-release run ``release_1``, which release 1.0.1 builds from the same files.
+The further draws ran with ``make`` at commits 50acc25 to 74fed68 (their
+sign-off configurations are those of release 1.0 and 1.0.1), on the layouts
+of the release run ``release_1``, whose DEF files release 1.0.1 rebuilt
+byte for byte. Fabric draws 5 to 9 and slice draw 1 ran at the lowest
+priority beside the release run of 1.0.1.
 The default draws are those of the whole sign-off runs of ``release_1``.
 
-================  ===============  ===================  ========================
-Level             Draws            Windows covered      Markers beyond the
-                                                        stock rules
-================  ===============  ===================  ========================
-tsf_slice         default          65 of 324 (20.1%)    0
-tsf_fabric        default, 1 to 4  68 of 115 (59.1%)    0 in every draw
-tsf_top           default          319 of 1,591 (20.1%) 0
-tsf_slice-respin  default, 1       108 of 324 (33.3%)   0 in both draws
-tsf_top-respin    default, 1       531 of 1,591 (33.4%) 0 in both draws
-================  ===============  ===================  ========================
+================  ===============  ======================  ========================
+Level             Draws            Windows covered         Markers beyond the
+                                                           stock rules
+================  ===============  ======================  ========================
+tsf_slice         default, 1       108 of 324 (33.3%)      0 in both draws
+tsf_fabric        default, 1 to 9  78 of 115 (67.8%)       0 in every draw
+tsf_top           default          319 of 1,591 (20.1%)    0
+tsf_slice-respin  default, 1       108 of 324 (33.3%)      0 in both draws
+tsf_top-respin    default, 1       531 of 1,591 (33.4%)    0 in both draws
+================  ===============  ======================  ========================
 
 Every draw passed its drc check: no marker beyond the 12 rules that stock
 blocks break too, and no wire, via, pin or cell of the database missing
@@ -46,8 +48,18 @@ What is not reached
 -------------------
 
 The 95% share was not reached at any base level. A draw is not uniform over
-the die: five fabric draws covered 68 windows where independent draws of 36
-would cover about 97, so the last windows come slowly. The draws are also
+the die: ten fabric draws covered 78 windows, where independent draws of 36
+would cover about 112. The windows never drawn lie in the right half of the
+fabric's band, where its layout is sparse (columns of 9.7 um from the left,
+rows from the bottom; ``#`` drawn, ``.`` never drawn)::
+
+    #.#############....#.#.
+    ##############.##.#....
+    ##############.....#...
+    #############.#.....#..
+    #.###########.#.#....#.
+
+So the last windows come slowly, and more seeds alone may not reach 95%. The draws are also
 long. One draw of the changed top took 103 minutes on 4 cores while the
 machine was shared (16 minutes of it in the single-threaded layout
 comparison before the deck), a fabric draw about 20 minutes on 3 to 4
