@@ -23,7 +23,7 @@ Coverage
 The further draws ran with ``make`` at commits 50acc25 to 74fed68 (their
 sign-off configurations are those of release 1.0 and 1.0.1), on the layouts
 of the release run ``release_1``, whose DEF files release 1.0.1 rebuilt
-byte for byte. Fabric draws 5 to 9 and slice draw 1 ran at the lowest
+byte for byte. Fabric draws 5 to 9 and slice draws 1 and 2 ran at the lowest
 priority beside the release run of 1.0.1.
 The default draws are those of the whole sign-off runs of ``release_1``.
 
@@ -31,7 +31,7 @@ The default draws are those of the whole sign-off runs of ``release_1``.
 Level             Draws            Windows covered         Markers beyond the
                                                            stock rules
 ================  ===============  ======================  ========================
-tsf_slice         default, 1       108 of 324 (33.3%)      0 in both draws
+tsf_slice         default, 1, 2    133 of 324 (41.0%)      0 in every draw
 tsf_fabric        default, 1 to 9  78 of 115 (67.8%)       0 in every draw
 tsf_top           default          319 of 1,591 (20.1%)    0
 tsf_slice-respin  default, 1       108 of 324 (33.3%)      0 in both draws
