@@ -189,10 +189,10 @@ Open items
 * Sign-off advises keeping all runs of a bench under 40 s together. Every
   switchover of the respin waits up to a frame, so the respin's sign-off
   bench takes about two minutes, and its configurations have patience 4.
-  It holds the three respin cases and seven base runs in their frame-timed
-  form at the top, and the same with ``reset_core`` added at the slice.
-  With the respin cases alone the mutant draws fell far short (17 of 30 and
-  8 of 20 at the slice).
+  It holds the three respin cases and nine base runs in their frame-timed
+  form at each changed level, twelve runs in all (respin specification,
+  Sign-off bench). With the respin cases alone the mutant draws fell far
+  short (17 of 30 and 8 of 20 at the slice).
 * The slice's control mutant draw stands at its threshold (14 of 20) in the
   release run, with ``reset_core`` in its bench. One equivalent mutant's
   proof runs close to sign-off's time limit, and in both release parts,
