@@ -14,32 +14,28 @@ respin of two changes (`doc/respin.rst`).
 
 ![Top level, routed: four slices, the fabric band, the top's region at its left; spare groups highlighted](runs/tsf_top_route.png)
 
-**Status: release 1.0, at commit ee073f2. Both revisions are signed off at
-every level: the base with the release bars, the respin at its two changed
-levels (the fabric is the base's).** The release run `release_1`
-(`runs/release_1.rst`) is `make signoff` in a fresh clone with an empty
-build folder, made in three parts in one checkout:
+**Status: release 1.0.1, at commit 74fed68. Both revisions are signed off
+at every level with the release bars: the base's three levels and the
+respin's two changed levels (the fabric is the base's).** The release run
+`release_1_0_1` (`runs/release_1.0.1.rst`) is one `make signoff` in a fresh
+clone of 74fed68 with an empty build folder and an empty home folder, run
+to its end in one pass with nothing continued by hand, in 4 h 20 min with exit 0. It rebuilt every level
+to GDS, gave SIGNOFF PASS with `--release` at the slice (28 checks), the
+fabric (28), the top (29), the changed slice (29) and the changed top (30,
+its levels check included), and passed the reset, scan and flat timing
+checks, every target script, the respin's layout changes with their XOR,
+gate count and equivalence checks and bad inputs, flat timing and
+four-state runs of the respin, and the hand-off of both revisions.
 
-1. At 251050b it rebuilt every level to GDS, gave SIGNOFF PASS with
-   `--release` at the slice (28 checks), the fabric (28) and the top (29),
-   and passed the reset, scan and flat timing checks. It then stopped at the
-   respin's target, whose vector list was expanded before the make include
-   that defines it had been read.
-2. At 381f712, which fixes that rule, the rest of the recipe ran: every
-   target script passed; the respin's layout changes ran clean on the base's
-   routed databases (11 and 12 spare gates, no V1 via added or removed); the
-   XOR found all 19 layers through M1 identical at both levels; and both
-   changed netlists were proved equal to the patched RTL. The changed
-   slice's sign-off failed its control mutant draw (13 of 20).
-3. At ee073f2 the changed slice's bench takes the base's `reset_core` run,
-   which catches one of those survivors. The changed slice then gave SIGNOFF
-   PASS (29 checks, control draw 14 of 20, at its threshold) and the changed
-   top SIGNOFF PASS (30 checks, its levels check reading that PASS). Flat
-   timing of the respin passed, and `make handoff` built both revisions'
-   views.
-
-`signoff/pending` is empty. The layouts are byte-identical to those of
-`tsf_slice_route_14`, `tsf_fabric_route_16` and `tsf_top_route_21`.
+Release 1.0.1 changes no RTL, constraint, floorplan or layout script of
+release 1.0 (commit ee073f2, `runs/release_1.rst`), and its layouts are the
+same. It answers every mutant survivor of release 1.0's draws and of a
+second draw of each base level with a directed case or a reasoned row
+(`tb/README.rst`), draws further DRC windows (`runs/drc_coverage.rst`),
+measures the respin's power on the base's activity (respin specification,
+Power), runs the respin in the four-state simulator, and traces every
+hand-off view to the committed files by SHA-256. `signoff/pending` is
+empty.
 
 The RTL is frozen at commit 1204f05: a later RTL change needs a reason from a
 report, a review or a failing test. The respin's changes stand as patches in
@@ -48,22 +44,20 @@ report, a review or a failing test. The respin's changes stand as patches in
 ## Targets and results
 
 Setup is at the slow corner and hold at the fast one, the worst of both
-modes, from the release run `release_1` (`runs/release_1.rst`): the whole
-sign-off runs with `--release` of its first part (commit 251050b) and the
-target scripts of its second (commit 381f712), on layouts byte-identical to
-those of runs `tsf_slice_route_14`, `tsf_fabric_route_16` and
-`tsf_top_route_21` (commits 3f0d711 and 70cc1f1; excerpts in
-`runs/signoff_*.txt` and `runs/signoff_checks.txt`, record of the layouts in
-`runs/third_pass.rst`). The clean run `signoff_clean_1` at c86af55 gave the
-same figures.
+modes, from the release run `release_1_0_1` at commit 74fed68
+(`runs/release_1.0.1.rst`, excerpts in `runs/signoff_*.txt` and
+`runs/signoff_checks.txt`). Its layouts are byte-identical to those of runs
+`tsf_slice_route_14`, `tsf_fabric_route_16` and `tsf_top_route_21`
+(commits 3f0d711 and 70cc1f1, record in `runs/third_pass.rst`), so every
+layout figure is the same as in release 1.0.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS (28 checks), fabric PASS (28), top PASS (29), each with `--release` | `make signoff` from a clean checkout of 251050b (`release_1`, part 1) |
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 953.674 ps, 29/8 ps uncertainty, 5% OCV | slice setup +18.7 ps, hold +6.2 ps | whole sign-off of `tsf_slice_route_14` |
-| | | fabric setup +51.1 ps, hold +10.8 ps | whole sign-off of `tsf_fabric_route_16` |
-| | | top setup +83.4 ps, hold +21.7 ps (on the partitions' timing views) | whole sign-off of `tsf_top_route_21` |
-| | | flat across the levels: setup +33.2 ps, hold +11.5 ps in both modes | `flat_timing_5` (`doc/flat_timing.rst`) |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS (28 checks), fabric PASS (28), top PASS (29), each with `--release` | `make signoff` in a fresh clone of 74fed68 (`release_1_0_1`) |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 953.674 ps, 29/8 ps uncertainty, 5% OCV | slice setup +18.7 ps, hold +6.2 ps | whole sign-off of the slice in `release_1_0_1` |
+| | | fabric setup +51.1 ps, hold +10.8 ps | same, fabric |
+| | | top setup +83.4 ps, hold +21.7 ps (on the partitions' timing views) | same, top |
+| | | flat across the levels: setup +33.2 ps, hold +11.5 ps in both modes | `make check-flat-timing` in `release_1_0_1` (`doc/flat_timing.rst`) |
 | Die area (goals of the limits) | slice 29,400, fabric 11,000, top 152,000 um2 | slice 29,393 (172.80 x 170.10 um), fabric 10,954 (222.91 x 49.14), top 151,763 (360.77 x 420.66) | sign-off goals, same runs |
 | Utilization, routed | slice 53%, fabric 46% | slice 53.1%, fabric 46.4% | `make target-utilization-*` on the routed layouts |
 | Spare groups: area share | at least 2% of each level's cell area | slice 2.28%, fabric 2.32%, top 10.69% (68, 34 and 146 groups) | `make target-spares-*` on the routed layouts |
@@ -79,26 +73,24 @@ same figures.
 | Placed and routed cells | about 111,500 in all | slice 45,170 (x4), fabric 21,504, top 8,371, taps and fill left out; 138,425 logic cells by sign-off's count of all levels | same runs |
 | Four-state reset (no control output unknown) | every level | passes on the RTL and the routed netlists of all three levels | `make check-reset-x RESET_X_ON="rtl netlist"` |
 | Scan shift through every chain | every level | passes on the placed netlists of all three levels, spare flops in the chains | `make check-scan-shift-*` |
-| Mutants | 26 of 30, 14 of 20 control | slice 28 and 15, fabric 26 and 17 (the top-level bench alone, as a release counts), top 30 and 17 | whole sign-offs with `--release` |
+| Mutants | 26 of 30, 14 of 20 control | slice 29 and 19, fabric 26 and 17 (the top-level bench alone, as a release counts), top 30 and 17; a second draw (`--seed 2`) of each: slice 27 and 17, fabric 26 and 17, top 26 and 18 | whole sign-offs with `--release`; `runs/mutants_second_draw.txt` |
 | Coverage | 90% of lines and branches | slice 99.1% and 98.7%, fabric 99.6% and 98.9%, top 99.1% and 98.6% | whole sign-offs |
 | Equivalence | netlist equal to RTL | routed netlists of all three levels proved | whole sign-offs |
 
-The respin (`doc/respin.rst`, `eco/README.rst`), from the release run: its
-layout changes, XORs and proofs in part 2 (commit 381f712), its whole
-sign-off runs and flat timing in part 3 (commit ee073f2), excerpts in
-`runs/signoff_tsf_slice-respin.txt`, `runs/signoff_tsf_top-respin.txt` and
-`runs/signoff_checks.txt`:
+The respin (`doc/respin.rst`, `eco/README.rst`), from the same release run
+`release_1_0_1`, excerpts in `runs/signoff_tsf_slice-respin.txt`,
+`runs/signoff_tsf_top-respin.txt` and `runs/signoff_checks.txt`:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Gates per change | under 30, from the base's spare groups and kept flops | flag 11 (6 NOR2, 2 NAND2, 3 INV, the kept STATUS flop), switchover 12 (5 NOR2, 4 NAND2, 2 INV, 1 AO22) | `release_1` (`make eco-tsf_slice`, `eco-tsf_top`); the gate count stops the change when its limit is lowered to 11 |
+| Gates per change | under 30, from the base's spare groups and kept flops | flag 11 (6 NOR2, 2 NAND2, 3 INV, the kept STATUS flop), switchover 12 (5 NOR2, 4 NAND2, 2 INV, 1 AO22) | `make eco-tsf_slice`, `eco-tsf_top` in `release_1_0_1`; the gate count stops the change when its limit is lowered to 11 |
 | Nets rerouted, longest new wire | (recorded) | slice 92 nets, 38.56 um; top 27 nets, 36.62 um | same |
-| Nothing changed through M1 | no cell added, removed, resized or moved; layers through M1 identical | frozen check: 0 changes in placement, base layers, clock tree, pins, outline, ports, V0 and M1 at both levels; XOR: all 19 layers through M1 identical at both levels, M2 to M6 (slice) and M2 to M7 (top) changed | `release_1`; `make eco-xor-tsf_slice`, `eco-xor-tsf_top` |
+| Nothing changed through M1 | no cell added, removed, resized or moved; layers through M1 identical | frozen check: 0 changes in placement, base layers, clock tree, pins, outline, ports, V0 and M1 at both levels; XOR: all 19 layers through M1 identical at both levels, M2 to M6 (slice) and M2 to M7 (top) changed | `make eco-xor-tsf_slice`, `eco-xor-tsf_top` in `release_1_0_1` |
 | Equivalence with the patched RTL | proved | slice in two legs (patched RTL to its synthesis, that to the changed slice), top in one job; the base's netlists against the patched RTL not proved, as they must not be | `make respin-equiv`, `respin-equiv-bad` |
-| Respin sign-off verdict | SIGNOFF PASS at each changed level | slice PASS (29 checks), top PASS (30 checks, levels included); the fabric is the base's | `release_1`, part 3 |
-| Respin timing | as the base | slice setup +19.2 ps, hold +4.6 ps; top setup +67.4 ps, hold +21.7 ps; static drop 0.69% (slice) and 1.45% (top); power 59.6 mW (slice), 272.7 mW (block) | same |
-| Respin mutants | 26 of 30, 14 of 20 control | slice 28 and 14 (at the threshold), top 27 and 16 | same |
-| Flat timing of the respin | both modes, both corners | setup +33.2 ps, hold +11.5 ps; `tb_switch` fan-out +214.9 / +110.4 ps; flag paths +50.3 / +87.8 ps | `make check-flat-timing-respin` in `release_1` |
+| Respin sign-off verdict | SIGNOFF PASS at each changed level | slice PASS (29 checks), top PASS (30 checks, levels included); both with `--release`; the fabric is the base's | whole sign-offs in `release_1_0_1` |
+| Respin timing | as the base | slice setup +19.2 ps, hold +4.6 ps; top setup +67.4 ps, hold +21.7 ps; static drop 0.69% (slice) and 1.45% (top); power 59.6 mW (slice), 272.7 mW (block), from longer workload runs than the base's (respin specification, Power) | same |
+| Respin mutants | 26 of 30, 14 of 20 control | slice 29 and 18, top 29 and 17 | same |
+| Flat timing of the respin | both modes, both corners | setup +33.2 ps, hold +11.5 ps; `tb_switch` fan-out +214.9 / +110.4 ps; flag paths +50.3 / +87.8 ps | `make check-flat-timing-respin` in `release_1_0_1` |
 
 ## Building and testing
 
@@ -113,8 +105,10 @@ the rejection of bad inputs by the spare check and the XOR, the function
 checks of the sign-off command (design, bench, mutants and coverage) on each
 level, synthesis and placement of every level (spare groups included), the
 equivalence proof of the placed slice, the floorplan check (and its
-rejection of a bad placement), and early sign-off of every level. Other
-targets:
+rejection of a bad placement), and early sign-off of every level.
+`scripts/ci_checks.py` runs the checks in four lanes side by side, each
+with its cores pinned, and the whole set took 18 minutes on this machine's
+15 cores (1,072 s on a fresh clone of cfed1ff). Other targets:
 
 | Target | What it does |
 | --- | --- |
@@ -128,7 +122,7 @@ targets:
 | `make signoff-early` | early sign-off of every placed level |
 | `make final` | clock tree, routing and GDS of every level |
 | `make signoff` | every level to GDS, the three whole sign-off runs with `--release`, the reset, scan and flat timing checks, every target script on the routed layouts and netlists beside the respin (`make respin-signoff`), then the hand-off |
-| `make respin-signoff` | the respin's layout changes on the base's routed databases, their XOR, gate-count and equivalence checks with bad inputs, a whole sign-off of the changed slice and top, and flat timing of the respin |
+| `make respin-signoff` | the respin's layout changes on the base's routed databases, their XOR, gate-count and equivalence checks with bad inputs, a whole sign-off of the changed slice and top with `--release`, flat timing of the respin, and its four-state runs |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of every level of both revisions, with a manifest, into `build/handoff/` (`doc/integration.rst`) |
 | `make targets` | the target scripts: utilization, channels, SLVT, spare groups, the top's grid analysis, IR sum and idle power (`doc/targets.rst`) |
 | `make targets-bad` | each target script on its bad inputs, which it must fail |
@@ -139,6 +133,9 @@ targets:
 | `make respin-rtl`, `make respin-bench`, `make respin-bench-bad` | the respin's patched copies, their bench, and its failure on RTL without each change (`eco/README.rst`) |
 | `make eco-tsf_slice`, `make eco-xor-tsf_slice`, `make eco-xor-bad` | the respin's layout change of the slice on its routed database, the XOR of the layers through M1, and the XOR's bad input (the same targets for `tsf_top`) |
 | `make respin-equiv`, `make check-flat-timing-respin` | the changed netlists proved against the patched RTL, and flat timing of the respin |
+| `make respin-four-state` | the patched bench in the four-state simulator on the patched RTL and on the changed netlists (the respin's cases), and the reset check of both changed levels (`eco/README.rst`) |
+| `make power-respin`, `make power-respin-bad` | the changed slice's power against the base's on the base bench's workload window, at gate level with parasitics, and its bad inputs (respin specification, Power; not in `make signoff`, since the gate-level build takes about an hour) |
+| `make drc-coverage-<level>`, `make drc-coverage-bad` | further draws of sign-off's DRC windows and the share of the die they cover, which must reach 95% (`runs/drc_coverage.rst`; not in `make signoff`) |
 | `make model` | the two Murphi protocol models (not in CI; needs the `rumur` package) |
 
 Every stage writes under `build/` and reruns only when the content of its
@@ -172,35 +169,43 @@ and Python 3.
 
 ## Open items
 
-* The release run was not one uninterrupted `make signoff`: it stopped
-  twice and was carried on in the same checkout at two later commits, which
-  changed one make rule and the changed slice's bench list, and nothing that
-  the base's layouts or sign-off read (`runs/release_1.rst`).
-* The changed slice's control mutant draw stands at its threshold, 14 of 20.
-  One of its six survivors, `u_ingress.u_config.busy` stuck at 0 in
-  `request_ctx`, was proved equivalent in two earlier runs, once with 15 s
-  of the 19 s of processor time that sign-off gives that proof; in both
-  release parts, on a loaded machine, the proof was cut off and the mutant
-  counted as a survivor. The others (`u_ingress.u_placement.pointer` twice,
-  `u_egress.hold`, `u_ingress.u_buffer.entry_page`, the timebase's
-  `notice_seen`) survive in the base's draw too, where the base bench
-  catches 15 of 20; none has a better test yet.
-* The respin's sign-off bench takes about two and a half minutes at the
-  slice (eleven runs), because every switchover waits for a frame boundary,
-  so a whole respin run of the slice takes over an hour, most of it in
-  gate-level simulation and mutants.
-* The changed levels draw more power in sign-off than the base: the slice
-  59.6 mW against 56.3 mW (2.5 mW of it in the memories, 0.9 mW in the
-  cells), and the block 272.7 mW against 259.5 mW, which is four times the
-  slice's difference. The two workload runs measure different windows (the
-  respin's 1.47 us after a frame-timed arm, the base's 1.95 us), and the
-  difference was not traced further.
-* The patched testbench was not run in the four-state simulator, and the
-  layout change's record (`eco.json`) holds no hashes of the scripts that
-  made it.
-* The top's GDS holds a layer that the kit's layer map does not name (31/0,
-  the channels' soft placement blockages); the XOR takes it only where both
-  files hold the same shapes on it, as they do here.
+* DRC beyond the default windows reaches 95% of no base level
+  (`runs/drc_coverage.rst`): the fabric has 67.8% of its windows drawn in
+  ten draws, the slice 41.0% in three, the top 20.1% in its default draw, and
+  each changed level 33% in two. No draw found a marker beyond the
+  stock rules. Sign-off's draws favour windows with more layout, so the
+  sparse windows come slowly, and the draws that 95% needs come to many
+  hours of the whole machine per level.
+* Mutant survivors that the specification gives an outcome but no port can
+  make: a parity error on a beat from the fabric to a slice, and a calendar
+  word with bad parity in the fabric. A fault injected at the partition
+  boundary or bound into the calendar macro's model showed the outcome, but
+  sign-off's design check refuses a bench that reaches inside the design, so
+  these stay survivors (`tb/README.rst`, What the bench does not cover).
+* Mutants found two pieces of logic that serve no function that we can
+  find: the clear term of the slice placement's `pointer_taken`, and the
+  `access_busy` term in the fabric crossbar's clock-gate enables. The RTL is
+  frozen, so they stay, and their rows in `tb/README.rst` say so.
+* The respin's sign-off bench cannot be made shorter: every case needs the
+  frame boundary that comes 256 periods after the timebase starts (respin
+  specification, Verification), so a whole respin run of the slice takes
+  most of an hour in gate-level simulation and mutants.
+* The respin's same-activity power was measured at the slice only (2.7 uW
+  above the base, against sign-off's 3.3 mW, which comes from the respin
+  runs' longer workload window). The changed top was not simulated on the
+  base's activity, since it would hold the base bench's first switchover to
+  a frame boundary after the run ends (respin specification, Power).
+  `make power-respin` is not part of `make signoff`, because its gate-level
+  build takes about an hour.
+* On the changed netlists the four-state simulator runs the respin's own
+  cases by default; the whole patched bench there takes about 40 minutes,
+  and was run once by hand (`eco/README.rst`).
+* The top's GDS, as sign-off reads it, holds the unnamed layer 31/0, which
+  the GDS merge writes for the channels' soft placement blockages. The
+  hand-off's copy leaves it out; the merge step itself is unchanged
+  (`doc/integration.rst`).
+* The input sums of the base layouts in the hand-off manifests are taken
+  when the hand-off is packed, not when the layouts were made.
 * Cell counts are well over the plan's estimates at the slice (30,970 against
   21,000 at CONTEXTS = 32, the nearest of 32 to 64), and under them at the
   fabric and top. Nothing was padded or cut (specification, Sizes).
