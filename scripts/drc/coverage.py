@@ -117,6 +117,7 @@ def main():
     total = sub.add_parser("sum", help="union of the draws' records of one level")
     total.add_argument("records", type=Path, nargs="+")
     total.add_argument("--min-share", type=float, default=0.0, help="fail under this share of windows, in percent")
+    total.add_argument("--columns", type=int, help="print the die's grid of that many columns, drawn or not")
     args = parser.parse_args()
 
     try:
@@ -135,9 +136,17 @@ def main():
         total_windows = windows.pop()
         covered = set()
         for record in records:
+            new = len(set(record["cells"]) - covered)
             covered.update(record["cells"])
-            print(f"seed {record['seed']}: {len(record['cells'])} windows, drc {record['status']}, "
-                  f"{record['violations']} markers beyond the stock rules")
+            print(f"seed {record['seed']}: {len(record['cells'])} windows, {new} not drawn before, "
+                  f"{len(covered)} in all, drc {record['status']}, {record['violations']} markers beyond the stock rules")
+        if args.columns:
+            if total_windows % args.columns:
+                raise CoverageError(f"{total_windows} windows do not make rows of {args.columns}")
+            print(f"windows by grid cell, top row first ('#' drawn, '.' never drawn):")
+            for row in reversed(range(total_windows // args.columns)):
+                print("    " + "".join("#" if row * args.columns + column in covered else "."
+                                      for column in range(args.columns)))
         share = 100.0 * len(covered) / total_windows
         bad = [record["seed"] for record in records if record["status"] != "pass" or record["violations"] != 0]
         print(f"{len(records)} draws cover {len(covered)} of {total_windows} windows ({share:.1f}%)")

@@ -40,9 +40,11 @@ def groups_of(text, log):
     return groups, table(text, "MEMORY"), annotated
 
 
-def flag_window(folder):
-    """The window of a changed slice's run of the base bench, which may fail only where a slice
-    STATUS read returns the missed-replay flag (bit 15) that the base does not have, after the window."""
+def flag_window(folder, missing=False):
+    """The window of a run that may fail only on slice STATUS reads after the window, which differ from
+    the vectors in the missed-replay flag (bit 15) alone: a changed slice under the base's vectors answers
+    with the flag that the base does not have, and the base under the respin's vectors (missing) without
+    the flag that those vectors expect."""
     log = read_text(folder / f"{RUN}.log")
     errors = [line for line in log.splitlines() if line.startswith("ERROR")]
     failed = re.search(r"^BENCH FAIL (\d+) errors", log, re.M)
@@ -54,8 +56,9 @@ def flag_window(folder):
     start, end = float(figures["window_from_ns"]), float(figures["window_to_ns"])
     for line in errors:
         found = FLAG_READ.match(line)
-        if not found or int(found.group(2), 16) != int(found.group(3), 16) | 0x8000 \
-                or int(found.group(1)) * PERIOD_NS < end:
+        answered, expected = (int(found.group(2), 16), int(found.group(3), 16)) if found else (0, 0)
+        flagged, plain = (expected, answered) if missing else (answered, expected)
+        if not found or flagged != plain | 0x8000 or plain & 0x8000 or int(found.group(1)) * PERIOD_NS < end:
             raise CannotRun(f"the {RUN} run fails on more than the flag, or inside the window: {line}")
     dump = read_text(folder / f"{RUN}_dump.log")
     dumped = re.findall(r"^POWER WINDOW (from|to) (\S+) ns$", dump, re.M)
@@ -64,7 +67,7 @@ def flag_window(folder):
     vcd = folder / f"{RUN}.vcd"
     if not vcd.is_file():
         raise CannotRun(f"{vcd} is missing")
-    print(f"{RUN} run: {len(errors)} slice STATUS reads with the flag set, the first at cycle "
+    print(f"{RUN} run: {len(errors)} slice STATUS reads {'without' if missing else 'with'} the flag, the first at cycle "
           f"{FLAG_READ.match(errors[0]).group(1) if errors else '-'}, after the window")
     return start, end, vcd
 
@@ -88,7 +91,12 @@ def measure(args):
     for path in args.netlist + [args.sdc] + args.lefs + args.libs + [spef for _, spef in spefs]:
         if not Path(path).is_file():
             raise CannotRun(f"{path} is missing")
-    start, end, vcd = flag_window(args.folder) if args.flag_reads else window(args.folder, RUN)
+    if args.flag_reads and args.missing_flag_reads:
+        raise CannotRun("--flag-reads and --missing-flag-reads exclude each other")
+    if args.flag_reads or args.missing_flag_reads:
+        start, end, vcd = flag_window(args.folder, missing=args.missing_flag_reads)
+    else:
+        start, end, vcd = window(args.folder, RUN)
     check_sources(args.folder, args.netlist)
     process, volts, degrees = corner(args.libs)
     nets = {spef: spef_nets(spef)[1] for _, spef in spefs}
@@ -131,15 +139,22 @@ def measure(args):
     return True
 
 
-def eco_changes(path):
-    """Spare gates and the flops that the layout change took, and the nets that it rerouted."""
-    text = read_text(path)
-    gates = re.findall(r"^\w+\s+\w+\s+(spare_\S+)\s+[\d.]+$", text, re.M)
-    flops = re.findall(r"^flag register: (\S+),", text, re.M)
-    nets = re.findall(r"^  (\S+)\s+[\d.]+ um$", text, re.M)
-    if not gates:
-        raise CannotRun(f"{path} lists no spare gates")
-    return gates + flops, nets
+def eco_changes(items):
+    """Spare gates and the flops that the layout changes took, and the nets that they rerouted, from
+    each change report; a report given as INSTANCE=FILE names them under that instance."""
+    cells, wires = [], []
+    for item in ([items] if isinstance(items, str) else items):
+        place, path = item.split("=", 1) if "=" in item else ("", item)
+        text = read_text(path)
+        gates = re.findall(r"^\w+\s+\w+\s+(spare_\S+)\s+[\d.]+$", text, re.M)
+        flops = re.findall(r"^flag register: (\S+),", text, re.M)
+        nets = re.findall(r"^  (\S+)\s+[\d.]+ um$", text, re.M)
+        if not gates:
+            raise CannotRun(f"{path} lists no spare gates")
+        prefix = f"{place}/" if place else ""
+        cells += [prefix + name for name in gates + flops]
+        wires += [prefix + name for name in nets]
+    return cells, wires
 
 
 def compare(args):
@@ -154,7 +169,12 @@ def compare(args):
         raise CannotRun("the two revisions were measured at different corners")
     if set(runs["base"]["analyses"]) != set(runs["respin"]["analyses"]):
         raise CannotRun("the two revisions were measured on different instances")
-    stated = tomllib.loads(read_text(args.limits)).get("power", {}).get("macro_mw", {})
+    stated = {}
+    for limits in args.limits:
+        for cell, power in tomllib.loads(read_text(limits)).get("power", {}).get("macro_mw", {}).items():
+            if stated.get(cell, power) != power:
+                raise CannotRun(f"{limits} states {cell} at {power} mW, another file at {stated[cell]} mW")
+            stated[cell] = power
     changed = eco_changes(args.eco_report)[0]
 
     start, end = runs["base"]["window_ns"]
@@ -175,7 +195,7 @@ def compare(args):
             memories = sum(row[3] for row in analysis["memories"].values())
             macro_mw = 0.0
             for memory in analysis["memories"]:
-                cell = rows.get(memory, ("?",))[0]
+                cell = rows.get(memory.replace("\\", ""), ("?",))[0]
                 if cell not in stated:
                     raise CannotRun(f"no stated power for the memory {memory} ({cell}) in {args.limits}")
                 macro_mw += stated[cell]
@@ -203,6 +223,18 @@ def compare(args):
     mean_drivers = sum(row[4] for row in totals) / count
     print(f"{'mean':<10} {mean[0]:>9.4f} {mean[1]:>9.4f} {mean_delta['total']:>+9.2f} {mean_delta['memories']:>+9.2f} "
           f"{mean_delta['cells']:>+9.2f} {mean_delta['clock']:>+9.2f} {mean_spares:>+9.4f} {mean_drivers:>+9.2f}")
+    if args.parts:
+        print(f"differences by part, mean of {count} (uW): all, the change's gates and flops")
+        own = "own cells"
+        split = {part: [0.0, 0.0] for part in args.parts + [own]}
+        for row, value in largest.items():
+            head = row.split("/", 1)[0] if "/" in row else ""
+            part = head if head in args.parts else own
+            split[part][0] += value
+            if row in changed:
+                split[part][1] += value
+        for part, (value, change) in split.items():
+            print(f"  {part:<10} {value:>+10.3f} {change:>+10.4f}")
     print(f"largest differences per instance of the level, mean of {count} (uW):")
     for row, value in sorted(largest.items(), key=lambda item: -abs(item[1]))[:SHOWN]:
         mark = " (changed)" if row in changed else ""
@@ -231,14 +263,19 @@ def main():
     one.add_argument("--jobs", type=int, default=1)
     one.add_argument("--flag-reads", action="store_true",
                      help="a changed slice under the base bench: pass its reads of the missed-replay flag")
-    one.add_argument("--eco-report", help="the layout change report, whose rerouted nets get their drivers named")
+    one.add_argument("--eco-report", nargs="+", metavar="[INSTANCE=]FILE",
+                     help="the layout change reports, whose rerouted nets get their drivers named")
+    one.add_argument("--missing-flag-reads", action="store_true",
+                     help="the base under the respin's vectors: pass its reads that lack the missed-replay flag")
     one.add_argument("--script", default=str(Path(__file__).with_name("respin_power.tcl")))
     both = steps.add_parser("compare", help="table of both revisions")
     both.add_argument("--level", required=True)
     both.add_argument("--base", required=True, type=Path)
     both.add_argument("--respin", required=True, type=Path)
-    both.add_argument("--limits", required=True, help="the level's limits, with the memories' stated power")
-    both.add_argument("--eco-report", required=True, help="the respin's layout change report of the level")
+    both.add_argument("--limits", nargs="+", required=True, help="limits with the memories' stated power")
+    both.add_argument("--parts", nargs="+", default=[], help="partition instances whose differences are summed apart")
+    both.add_argument("--eco-report", nargs="+", required=True, metavar="[INSTANCE=]FILE",
+                      help="the respin's layout change reports of the level and of its changed partitions")
     args = parser.parse_args()
     return measure(args) if args.step == "measure" else compare(args)
 

@@ -175,9 +175,11 @@ power-respin:
 	$(MAKE) $(RESPIN_POWER_BUILD)/respin/tsf_slice.json $(RESPIN_POWER_CHANGED)
 	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/respin_power.py compare --level tsf_slice --base $(RESPIN_POWER_BUILD)/base \
 	  --respin $(RESPIN_POWER_BUILD)/respin --limits signoff/tsf_slice.limits.toml \
-	  --eco-report $(RESPIN_POWER_LAYOUT)/eco_report.txt | tee $(RESPIN_POWER_BUILD)/table.txt
+	  --eco-report $(RESPIN_POWER_LAYOUT)/eco_report.txt > $(RESPIN_POWER_BUILD)/table.txt 2>&1; \
+	  status=$$?; cat $(RESPIN_POWER_BUILD)/table.txt; exit $$status
 
-# The comparison must stop without the changed slice's parasitics, and on a bench error other than the flag.
+# The comparison must stop without the changed slice's parasitics, on a bench error other than the flag,
+# and, for the base under the respin's vectors, on a read that carries the flag instead of lacking it.
 power-respin-bad:
 	@mkdir -p $(TARGETS_BUILD)/bad
 	@$(call respin_power_measure,$(RESPIN_POWER_BUILD),$(RESPIN_POWER_LAYOUT)/tsf_slice.v,\
@@ -192,6 +194,73 @@ power-respin-bad:
 	  if [ $$status -eq 2 ] && grep -q "fails on more than the flag" $(TARGETS_BUILD)/bad/respin_power_flag.log; then \
 	  echo "bad input: respin_power stops on a bench error other than the flag, as it must"; \
 	  else echo "bad input: respin_power gave exit $$status on a bench error other than the flag, not 2"; exit 1; fi
+	@$(call respin_power_measure,$(TARGETS_BAD)/respin_power_missing,$(RESPIN_POWER_LAYOUT)/tsf_slice.v,\
+	  $(RESPIN_POWER_LAYOUT)/tsf_slice.spef,$(TARGETS_BUILD)/bad/respin_power) --missing-flag-reads \
+	  > $(TARGETS_BUILD)/bad/respin_power_missing.log 2>&1; status=$$?; cat $(TARGETS_BUILD)/bad/respin_power_missing.log; \
+	  if [ $$status -eq 2 ] && grep -q "fails on more than the flag" $(TARGETS_BUILD)/bad/respin_power_missing.log; then \
+	  echo "bad input: respin_power stops on a read with the flag where it must lack it, as it must"; \
+	  else echo "bad input: respin_power gave exit $$status on a read with the flag where it must lack it, not 2"; exit 1; fi
+
+# Power of the changed top against the base on the same activity
+# The base's vectors would hold the changed top's first switchover, armed in period 150, past the end
+# of their run, so both blocks run the respin's workload vectors (each arm at period 254 of a frame)
+# through the base bench, each from a gate-level build of its own netlists. The base block then
+# fails only the slice STATUS reads after the window that expect the changed slice's missed-replay flag.
+RESPIN_TOP_POWER_BUILD := $(TARGETS_BUILD)/power_respin_top
+RESPIN_TOP_VECTORS := build/respin/vectors
+RESPIN_TOP_LAYOUTS := build/respin/tsf_top build/respin/tsf_slice
+RESPIN_TOP_CHANGED_NETLISTS = POWER_NETLIST_tsf_top=build/respin/tsf_top/tsf_top.v \
+  POWER_NETLIST_tsf_slice=build/respin/tsf_slice/tsf_slice.v
+RESPIN_TOP_CHANGED_SPEFS = POWER_SPEF_tsf_top=build/respin/tsf_top/tsf_top.spef \
+  POWER_SPEF_tsf_slice=build/respin/tsf_slice/tsf_slice.spef
+RESPIN_TOP_RUN_ARGS := +report_limit=1000000
+RESPIN_TOP_LIMITS := signoff/tsf_slice.limits.toml signoff/tsf_fabric.limits.toml
+RESPIN_TOP_ECO_REPORTS := build/respin/tsf_top/eco_report.txt \
+  $(foreach index,0 1 2 3,u_slice$(index)=build/respin/tsf_slice/eco_report.txt)
+
+# One run of the respin's workload vectors: $(call respin_top_run,NAME,BUILD)
+# The bench reads its vectors from tb/vectors under the folder that it runs in.
+define respin_top_run
+$(RESPIN_TOP_POWER_BUILD)/$(1)_run/workload.log: $(RESPIN_TOP_VECTORS)/workload_control.hex
+	@rm -rf $$(@D) && mkdir -p $$(@D)/tb
+	@ln -s $$(abspath $(RESPIN_TOP_VECTORS)) $$(@D)/tb/vectors
+	@cp $(2)/sources.sha256 $$(@D)/sources.sha256
+	-cd $$(@D) && $$(call power_sim_run,$$(abspath $(2))/sim,workload,$(RESPIN_TOP_RUN_ARGS),workload.log)
+
+$(RESPIN_TOP_POWER_BUILD)/$(1)_run/workload.vcd: $(RESPIN_TOP_POWER_BUILD)/$(1)_run/workload.log
+	-from=$$$$(sed -n 's/^FIGURE window_from_ns //p' $$<); to=$$$$(sed -n 's/^FIGURE window_to_ns //p' $$<); \
+	  cd $$(@D) && $$(call power_sim_run,$$(abspath $(2))/sim,workload,$(RESPIN_TOP_RUN_ARGS) \
+	  +dump_file=workload.vcd +dump_from_ns=$$$$from +dump_to_ns=$$$$to,workload_dump.log)
+endef
+$(eval $(call respin_top_run,base,$(POWER_BUILD)))
+$(eval $(call respin_top_run,changed,$(RESPIN_TOP_POWER_BUILD)/changed))
+
+respin_top_measure = $(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/respin_power.py measure --level tsf_top \
+  --folder $(1) --netlist $(POWER_LEVEL_NETLISTS_tsf_top) --spef $(POWER_LEVEL_SPEFS_tsf_top) \
+  --sdc constraints/tsf_top.func.sdc --scope $(POWER_SCOPES_tsf_top) --lefs $(POWER_LEFS) \
+  --libs $(POWER_CELL_LIBS) $(POWER_MACRO_LIBS) --timer '$(POWER_TIMER)' --jobs 1 \
+  --eco-report $(RESPIN_TOP_ECO_REPORTS) --output $(2) $(3)
+
+$(RESPIN_TOP_POWER_BUILD)/base/tsf_top.json: $(RESPIN_TOP_POWER_BUILD)/base_run/workload.vcd \
+  $(TARGETS_SCRIPTS)/respin_power.py $(TARGETS_SCRIPTS)/respin_power.tcl
+	$(call respin_top_measure,$(RESPIN_TOP_POWER_BUILD)/base_run,$(@D),--missing-flag-reads)
+
+$(RESPIN_TOP_POWER_BUILD)/respin/tsf_top.json: $(RESPIN_TOP_POWER_BUILD)/changed_run/workload.vcd \
+  $(TARGETS_SCRIPTS)/respin_power.py $(TARGETS_SCRIPTS)/respin_power.tcl
+	$(call respin_top_measure,$(RESPIN_TOP_POWER_BUILD)/changed_run,$(@D))
+
+.PHONY: power-respin-top
+power-respin-top:
+	$(MAKE) $(POWER_BUILD)/sim/bench TARGETS_STAGE=routed
+	$(MAKE) $(RESPIN_TOP_POWER_BUILD)/changed/sim/bench POWER_BUILD=$(RESPIN_TOP_POWER_BUILD)/changed \
+	  TARGETS_STAGE=routed $(RESPIN_TOP_CHANGED_NETLISTS)
+	$(MAKE) $(RESPIN_TOP_POWER_BUILD)/base/tsf_top.json TARGETS_STAGE=routed
+	$(MAKE) $(RESPIN_TOP_POWER_BUILD)/respin/tsf_top.json TARGETS_STAGE=routed $(RESPIN_TOP_CHANGED_NETLISTS) \
+	  $(RESPIN_TOP_CHANGED_SPEFS)
+	$(TARGETS_PYTHON) $(TARGETS_SCRIPTS)/respin_power.py compare --level tsf_top --base $(RESPIN_TOP_POWER_BUILD)/base \
+	  --respin $(RESPIN_TOP_POWER_BUILD)/respin --limits $(RESPIN_TOP_LIMITS) --eco-report $(RESPIN_TOP_ECO_REPORTS) \
+	  --parts u_slice0 u_slice1 u_slice2 u_slice3 u_fabric > $(RESPIN_TOP_POWER_BUILD)/table.txt 2>&1; \
+	  status=$$?; cat $(RESPIN_TOP_POWER_BUILD)/table.txt; exit $$status
 
 # Each check must fail on its bad input: exit 1, not 0 and not 2.
 # $(call target_must_fail,NAME,COMMAND)
