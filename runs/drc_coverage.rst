@@ -20,51 +20,85 @@ one difference follows one inserted window that shifts the rest of the list.
 Coverage
 --------
 
-The further draws ran with ``make`` at commits 50acc25 to 74fed68 (their
-sign-off configurations are those of release 1.0 and 1.0.1), on the layouts
-of the release run ``release_1``, whose DEF files release 1.0.1 rebuilt
-byte for byte. Fabric draws 5 to 9 and slice draws 1 and 2 ran at the lowest
-priority beside the release run of 1.0.1.
-The default draws are those of the whole sign-off runs of ``release_1``.
+Run ``drc_coverage_2`` made the further draws with ``make`` at commit
+643c18f (sign-off configurations of release 1.0.1), on layouts rebuilt with
+``make final`` whose DEF files are byte-identical to those of the release
+runs ``release_1`` and ``release_1_0_1`` (SHA-256 ``962799dacd96``,
+``8987630c5115`` and ``75ad402e601f``). It drew the slice's seeds 3 to 13 on
+4 cores (14 to 16 minutes each), the fabric's seeds 10 to 13 on 3 cores
+(12 to 13 minutes each) and the top's seeds 1 to 9 on 8 cores (29 to
+37 minutes each), three lanes side by side on the machine's 15 cores. The
+fabric's seeds 1 to 9 and the slice's 1 and 2 are the records of the earlier
+draws at commits 50acc25 to 74fed68, on the same layouts, and the changed
+levels' seed 1 too. The default draws are those of the whole sign-off runs of
+``release_1``.
 
-================  ===============  ======================  ========================
-Level             Draws            Windows covered         Markers beyond the
-                                                           stock rules
-================  ===============  ======================  ========================
-tsf_slice         default, 1, 2    133 of 324 (41.0%)      0 in every draw
-tsf_fabric        default, 1 to 9  78 of 115 (67.8%)       0 in every draw
-tsf_top           default          319 of 1,591 (20.1%)    0
-tsf_slice-respin  default, 1       108 of 324 (33.3%)      0 in both draws
-tsf_top-respin    default, 1       531 of 1,591 (33.4%)    0 in both draws
-================  ===============  ======================  ========================
+================  ==================  ======================  ========================
+Level             Draws               Windows covered         Markers beyond the
+                                                              stock rules
+================  ==================  ======================  ========================
+tsf_slice         default, 1 to 13    210 of 324 (64.8%)      0 in every draw
+tsf_fabric        default, 1 to 13    83 of 115 (72.2%)       0 in every draw
+tsf_top           default, 1 to 9     1,294 of 1,591 (81.3%)  0 in every draw
+tsf_slice-respin  default, 1          108 of 324 (33.3%)      0 in both draws
+tsf_top-respin    default, 1          531 of 1,591 (33.4%)    0 in both draws
+================  ==================  ======================  ========================
 
 Every draw passed its drc check: no marker beyond the 12 rules that stock
 blocks break too, and no wire, via, pin or cell of the database missing
 from the GDS. The stock markers, which sign-off does not judge, number
-about 18,000 per fabric draw, 27,000 to 28,000 per slice draw and 305,000
-to 316,000 per top draw.
+17,271 to 19,570 per fabric draw, 25,747 to 28,355 per slice draw and
+304,085 to 316,036 per top draw.
+
+Windows not drawn before, per draw in seed order from the default
+(``coverage.py sum``)::
+
+    tsf_slice   65 43 25 14 15 11  7 10  4  2  4  1  5  4
+    tsf_fabric  36 18  5  2  7  0  3  3  2  2  3  0  1  1
+    tsf_top    319 211 158 148 109 98 88 69 51 43
 
 What is not reached
 -------------------
 
-The 95% share was not reached at any base level. A draw is not uniform over
-the die: ten fabric draws covered 78 windows, where independent draws of 36
-would cover about 112. The windows never drawn lie in the right half of the
-fabric's band, where its layout is sparse (columns of 9.7 um from the left,
-rows from the bottom; ``#`` drawn, ``.`` never drawn)::
+The 95% share was not reached at any level. A draw is not uniform over the
+die: it favours windows with more layout. Fourteen independent draws of 65
+of the slice's 324 windows would leave about 4% undrawn, and of 36 of the
+fabric's 115 about 0.5%; the real draws left 35.2% and 27.8%, and their last
+five draws added 16 windows at the slice and 7 at the fabric. So more seeds
+alone will not reach 95% at the partitions. The windows never drawn
+(columns from the left, rows from the top; ``#`` drawn, ``.`` never
+drawn) lie in the sparse right half of the fabric's band::
 
-    #.#############....#.#.
-    ##############.##.#....
-    ##############.....#...
+    ###############....#.#.
+    #################.#....
+    ###############....#...
     #############.#.....#..
-    #.###########.#.#....#.
+    #############.#.##...#.
 
-So the last windows come slowly, and more seeds alone may not reach 95%. The draws are also
-long. One draw of the changed top took 103 minutes on 4 cores while the
-machine was shared (16 minutes of it in the single-threaded layout
-comparison before the deck), a fabric draw about 20 minutes on 3 to 4
-cores, and the whole sign-off runs of release 1.0 spent 21 minutes (slice),
-8 minutes (fabric) and 34 minutes (top) in the check on all cores. The
-thirteen or more draws per level that 95% needs come to about 14 hours of
-the whole machine, which was not spent beside the release run of 1.0.1. The base slice and top have their default draws only; the changed
-levels have one draw each beside the default, as planned.
+and at the slice in its left and right edge columns and between the macros
+of its lower half, where a window holds mostly a macro's blockage::
+
+    ...#############..
+    ...##############.
+    ...##############.
+    ...##############.
+    ..################
+    .#################
+    .#################
+    ..#..##.#..##..#..
+    .##...##...#...#..
+    ..#...##..##...#..
+    ..#.#.##.###..###.
+    ..#..###..##..###.
+    .##...#...##...#..
+    ..#.#.##..##...#..
+    .##...##..##.###..
+    .########.####.##.
+    ##################
+    .....#############
+
+The top's draws still add 40 to 50 windows a draw; its undrawn windows are
+spread over the die (``make drc-coverage-tsf_top`` prints the map), and at
+29 to 37 minutes a draw on 8 cores the further draws that it would need
+were not made. ``make drc-coverage-<level>`` fails at every level for this
+reason, and the item stays open.
