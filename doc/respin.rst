@@ -606,6 +606,10 @@ tsf_slice  Base workload window,       73.774    73.777    +0.000      +0.003   
 tsf_slice  Sign-off, each revision's   56.31     59.62     +2.46       +0.85      Egress memories and egress
            own whole run                                                          logic, clocked through the
                                                                                   respin run's inserted periods
+tsf_top    Respin workload window,     341.143   341.154   +0.0001     +0.0108    Each slice as in its own run
+           128,463.7 to 129,928.5 ns,                                             (clock buffers, rerouted
+           both blocks                                                            nets); the top's twelve gates
+                                                                                  add 0.001 uW
 tsf_top    Sign-off, each revision's   259.52    272.69    +13.24      −0.06      The four slices at their own
            own whole run                                   (slices)    (own       sign-off figures
                                                                        cells)
@@ -623,6 +627,18 @@ and the measurement takes the run with those errors alone.
 
 At the top, sign-off counts each partition at its own run's power, so the
 block's difference is four times the slice's (13.24 mW), less 0.06 mW in the
-top's own cells. The changed top was not simulated on the base's activity.
-Its twelve gates read 0.9 nW as spares and 2.5 nW in the change in the two
-sign-off runs, so they do not account for the difference either.
+top's own cells. The changed top was measured on the same activity too, but
+on the respin's workload vectors, since with the base's the changed top would
+hold the first switchover past the end of the run: ``make power-respin-top``
+runs them through a gate-level build of each whole block and takes the
+bench's window (128,463.7 to 129,928.5 ns) at the same corner. In run
+``power_respin_top_1`` (scripts of commit 643c18f, layouts of release 1.0.1)
+the changed block reads 341.1536 mW against the base's 341.1427 mW, 10.90 uW
+more: +2.64 or +2.76 uW in each slice, as in the slice's own run, nothing in
+the fabric and 0.10 uW in the top's own cells. The change's gates and flops
+of all five partitions account for 0.013 uW of it, the top's twelve gates
+for 0.001 uW, so neither the slice's eleven gates nor the top's twelve
+account for sign-off's difference, which comes from the longer window. The
+base block fails that run only on four slice ``STATUS`` reads after the
+window that expect the missed-replay flag. The run's build folder was not
+kept (``runs/respin_power.rst``).

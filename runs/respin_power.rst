@@ -139,6 +139,66 @@ started beside the verdict run with the base's window, rather than after it,
 by the rule's own command line, and the script checks that the dump's window
 is the verdict run's.
 
+The changed top on the same activity
+------------------------------------
+
+With the base's vectors the changed top would hold the first switchover,
+armed in period 150, to period 256, after the run ends, so the full load
+would never start. ``make power-respin-top`` therefore runs the respin's
+workload vectors (each arm at ``PERIOD`` 254 of a frame, 286,108 cycles)
+through two gate-level builds of the whole block: the base's (the release
+run's build of its three routed netlists) and the changed block's (changed
+top and slice, the base's fabric). Each block then gets one power analysis
+of the bench's ``dut`` at sign-off's corner (TT, 0.70 V, 25 C), with every
+level's extracted parasitics, in the bench's window of 128,463.7 to
+129,928.5 ns, and the table splits the difference by part: each slice, the
+fabric and the top's own cells.
+
+Run ``power_respin_top_1`` is ``make power-respin-top`` with the scripts of
+commit 643c18f (made from the working tree just before that commit, with the
+same content), on the layouts of ``release_1_0_1``. The changed block passed
+the bench (``BENCH PASS``). The base block failed only four slice ``STATUS``
+reads after the window (cycles 263,378 to 279,798), each expecting the
+missed-replay flag (bit 15) that the base does not set, so the script takes
+that run with ``--missing-flag-reads`` and would stop on any other error.
+
+===========================  ==============  ==============================
+Figure                       Base and        Where it lies
+                             difference
+===========================  ==============  ==============================
+Block (``dut``), base        341.1427 mW
+Block, respin                341.1536 mW
+Difference                   +10.90 uW       memories +0.09, cells +10.81
+                                             (clock network +5.10, drivers
+                                             of rerouted nets +3.04)
+Each slice                   +2.640, +2.759, the same split as the slice's
+                             +2.640, +2.759  own run: clock buffers and the
+                             uW              drivers of rerouted nets
+Fabric                       +0.000 uW       its layout is the base's
+Top's own cells              +0.103 uW       of it, its twelve gates
+                                             +0.0011 uW
+The change's gates and       +0.0129 uW      eleven gates and a flop per
+flops, all five                              slice, twelve gates at the top
+===========================  ==============  ==============================
+
+The largest rows are each slice's ``input7362`` (+0.563 uW) and
+``clkbuf_3_1__f_clk`` (+0.387 uW), a port buffer and a clock buffer whose
+loads the re-extraction around the change moved. So on the same activity
+the changed block draws 10.9 uW more than the base, 0.003% of it; the spare
+gates that the change uses account for 0.013 uW of it, and the rest is the
+slices' re-extracted wires. Sign-off's +13.2 mW at the block comes from the
+respin runs' longer workload window, as at the slice (section Cause).
+
+Times, single-threaded runs side by side on the loaded machine: the changed
+block's gate-level build 46 minutes on four jobs; the verdict runs 1,446 s
+(base) and 1,449 s (changed); the window's dumps 767 s and 821 s; both
+power analyses and the comparison 6 minutes.
+
+The run's build folder (``build/targets/power_respin_top``) was lost when the
+machine was replaced, and the run was not made again, so the figures above
+are those recorded when it ended, not an excerpt of its table file.
+``make power-respin-top`` rebuilds them from the committed files.
+
 Bad inputs
 ----------
 
@@ -154,16 +214,19 @@ read:
    CANNOT RUN: the workload run fails on more than the flag, or inside the window: ERROR cycle 81990: ...
    bad input: respin_power stops on a bench error other than the flag, as it must
 
+A third bad input, added with ``power-respin-top``, gives the base a
+workload log whose read carries the flag where it must lack it, and the
+measurement stops on it with exit 2 (``fails on more than the flag``). All
+three passed with the scripts of 643c18f, from the same working tree
+as ``power_respin_top_1``.
+
 What was not run
 ----------------
 
-* The changed top on the same activity. With the base's vectors the changed
-  top would hold the first switchover, armed in period 150, to period 256,
-  after the run ends, so the full load would never start. The respin's
-  vectors avoid that, but a run of them through both blocks takes one more
-  gate-level build and two runs of 286,108 cycles, which did not fit. The top's
-  twelve gates are thus measured only in the sign-off runs, where they read
-  0.9 nW in the base and 2.5 nW in the respin.
+* The changed top's run ``power_respin_top_1`` was not made again after
+  its build folder was lost with the machine it ran on (section The changed
+  top on the same activity); its figures there are those recorded when it
+  ended, and its table file is not kept.
 * The idle run through the changed slice, and the fabric, whose layout the
   respin does not touch.
 * The base's gate-level build and workload dump were not made again. They are

@@ -32,10 +32,19 @@ release 1.0 (commit ee073f2, `runs/release_1.rst`), and its layouts are the
 same. It answers every mutant survivor of release 1.0's draws and of a
 second draw of each base level with a directed case or a reasoned row
 (`tb/README.rst`), draws further DRC windows (`runs/drc_coverage.rst`),
-measures the respin's power on the base's activity (respin specification,
-Power), runs the respin in the four-state simulator, and traces every
+measures the respin's power on the same activity as the base's (respin
+specification, Power), runs the respin in the four-state simulator, and traces every
 hand-off view to the committed files by SHA-256. `signoff/pending` is
 empty.
+
+After the release, and without changing any layout, commit 643c18f adds
+`make power-respin-top`, whose run `power_respin_top_1` puts the changed
+block 10.9 uW above the base on the same activity
+(`runs/respin_power.rst`), and run `drc_coverage_2` draws further DRC
+windows of every base level on rebuilt layouts whose DEF files are the
+release's byte for byte (`runs/drc_coverage.rst`). Both items stay open
+below: the top's run was not repeated after its build folder was lost, and
+no level reaches 95% of its DRC windows.
 
 The RTL is frozen at commit 1204f05: a later RTL change needs a reason from a
 report, a review or a failing test. The respin's changes stand as patches in
@@ -135,6 +144,7 @@ with its cores pinned, and the whole set took 18 minutes on this machine's
 | `make respin-equiv`, `make check-flat-timing-respin` | the changed netlists proved against the patched RTL, and flat timing of the respin |
 | `make respin-four-state` | the patched bench in the four-state simulator on the patched RTL and on the changed netlists (the respin's cases), and the reset check of both changed levels (`eco/README.rst`) |
 | `make power-respin`, `make power-respin-bad` | the changed slice's power against the base's on the base bench's workload window, at gate level with parasitics, and its bad inputs (respin specification, Power; not in `make signoff`, since the gate-level build takes about an hour) |
+| `make power-respin-top` | the changed block's power against the base's on the respin's workload vectors, both whole blocks at gate level with parasitics, split by slice, fabric and the top's own cells (not in `make signoff`) |
 | `make drc-coverage-<level>`, `make drc-coverage-bad` | further draws of sign-off's DRC windows and the share of the die they cover, which must reach 95% (`runs/drc_coverage.rst`; not in `make signoff`) |
 | `make model` | the two Murphi protocol models (not in CI; needs the `rumur` package) |
 
@@ -169,13 +179,14 @@ and Python 3.
 
 ## Open items
 
-* DRC beyond the default windows reaches 95% of no base level
-  (`runs/drc_coverage.rst`): the fabric has 67.8% of its windows drawn in
-  ten draws, the slice 41.0% in three, the top 20.1% in its default draw, and
-  each changed level 33% in two. No draw found a marker beyond the
-  stock rules. Sign-off's draws favour windows with more layout, so the
-  sparse windows come slowly, and the draws that 95% needs come to many
-  hours of the whole machine per level.
+* DRC beyond the default windows reaches 95% of no level
+  (`runs/drc_coverage.rst`, run `drc_coverage_2` at commit 643c18f): the
+  slice has 64.8% of its windows drawn in fourteen draws, the fabric 72.2%
+  in fourteen, the top 81.3% in ten, and each changed level 33% in two.
+  No draw found a marker beyond the stock rules. Sign-off's draws favour
+  windows with more layout: the partitions' last five draws added 16 and 7
+  windows, so more seeds alone will not reach 95% there, and a top draw
+  takes half an hour on 8 cores.
 * Mutant survivors that the specification gives an outcome but no port can
   make: a parity error on a beat from the fabric to a slice, and a calendar
   word with bad parity in the fabric. A fault injected at the partition
@@ -190,13 +201,15 @@ and Python 3.
   frame boundary that comes 256 periods after the timebase starts (respin
   specification, Verification), so a whole respin run of the slice takes
   most of an hour in gate-level simulation and mutants.
-* The respin's same-activity power was measured at the slice only (2.7 uW
-  above the base, against sign-off's 3.3 mW, which comes from the respin
-  runs' longer workload window). The changed top was not simulated on the
-  base's activity, since it would hold the base bench's first switchover to
-  a frame boundary after the run ends (respin specification, Power).
-  `make power-respin` is not part of `make signoff`, because its gate-level
-  build takes about an hour.
+* The respin's same-activity power was measured at the slice (2.7 uW above
+  the base, run `power_respin_1`) and at the whole block on the respin's
+  workload vectors (10.9 uW above the base, of which the spare gates used
+  by the change draw 0.013 uW, run `power_respin_top_1` with the scripts of
+  643c18f); sign-off's 3.3 mW and 13.2 mW come from the respin runs' longer
+  workload window (`runs/respin_power.rst`). The top's run was not made
+  again after its build folder was lost, so its figures are those recorded
+  when it ended. Neither `make power-respin` nor `make power-respin-top` is
+  part of `make signoff`, because each gate-level build takes about an hour.
 * On the changed netlists the four-state simulator runs the respin's own
   cases by default; the whole patched bench there takes about 40 minutes,
   and was run once by hand (`eco/README.rst`).
