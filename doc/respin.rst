@@ -640,5 +640,6 @@ of all five partitions account for 0.013 uW of it, the top's twelve gates
 for 0.001 uW, so neither the slice's eleven gates nor the top's twelve
 account for sign-off's difference, which comes from the longer window. The
 base block fails that run only on four slice ``STATUS`` reads after the
-window that expect the missed-replay flag. The run's build folder was not
-kept (``runs/respin_power.rst``).
+window that expect the missed-replay flag. Run ``power_respin_top_2`` made it
+again at commit 2f01ce0 with the same scripts and gave the same figures
+(``runs/respin_power.rst``).

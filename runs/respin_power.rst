@@ -189,15 +189,44 @@ gates that the change uses account for 0.013 uW of it, and the rest is the
 slices' re-extracted wires. Sign-off's +13.2 mW at the block comes from the
 respin runs' longer workload window, as at the slice (section Cause).
 
-Times, single-threaded runs side by side on the loaded machine: the changed
-block's gate-level build 46 minutes on four jobs; the verdict runs 1,446 s
-(base) and 1,449 s (changed); the window's dumps 767 s and 821 s; both
-power analyses and the comparison 6 minutes.
+Times of ``power_respin_top_1``, single-threaded runs side by side on the
+loaded machine: the changed block's gate-level build 46 minutes on four
+jobs; the verdict runs 1,446 s (base) and 1,449 s (changed); the window's
+dumps 767 s and 821 s; both power analyses and the comparison 6 minutes.
+Its build folder was lost when the machine was replaced.
 
-The run's build folder (``build/targets/power_respin_top``) was lost when the
-machine was replaced, and the run was not made again, so the figures above
-are those recorded when it ended, not an excerpt of its table file.
-``make power-respin-top`` rebuilds them from the committed files.
+Run ``power_respin_top_2`` made it again at commit 2f01ce0 (scripts of
+643c18f, unchanged since), on layouts rebuilt with ``make final`` whose DEF
+files are the release's byte for byte (``runs/drc_coverage.rst``), with the
+changed layouts rebuilt by ``make eco-tsf_slice eco-tsf_top``. Both
+gate-level builds ran side by side on two jobs each (85 and 93 minutes on
+the loaded machine; the changed one was stopped once when memory ran short
+and started again); the verdict runs took 39 minutes each, the dumps 19 and
+20, the power analyses 3 and 2. The base block again failed only the four
+slice ``STATUS`` reads after the window (cycles 263,378 to 279,798), and the
+changed block passed (``BENCH PASS``). Every figure equals
+``power_respin_top_1``'s. Its table (``build/targets/power_respin_top/table.txt``)::
+
+    tsf_top, workload window 128463.7 to 129928.5 ns, corner TT 0.7 25.0
+    differences in uW: all, memories, cells, clock network, the change's gates and flops, drivers of rerouted nets
+    instance     base mW respin mW       all  memories     cells     clock    change  rerouted
+    dut         341.1427  341.1536    +10.90     +0.09    +10.81     +5.10   +0.0129     +3.04
+    differences by part, mean of 1 (uW): all, the change's gates and flops
+      u_slice0       +2.640    +0.0029
+      u_slice1       +2.759    +0.0029
+      u_slice2       +2.640    +0.0029
+      u_slice3       +2.759    +0.0030
+      u_fabric       +0.000    +0.0000
+      own cells      +0.103    +0.0011
+    largest differences per instance of the level, mean of 1 (uW):
+      u_slice0/input7362                                              +0.563
+      u_slice0/clkbuf_3_1__f_clk                                      +0.387
+    RESPIN POWER tsf_top: base 341.1427 mW, respin 341.1536 mW, difference +10.90 uW, of it memories +0.09 uW,
+    cells +10.81 uW, the change's gates and flops +0.0129 uW, drivers of rerouted nets +3.04 uW
+
+(The excerpt leaves out the table's netlist lines, its ``mean`` row, which
+equals ``dut``, and the same two instances in the other three slices; the
+last line is wrapped here.)
 
 Bad inputs
 ----------
@@ -223,12 +252,8 @@ as ``power_respin_top_1``.
 What was not run
 ----------------
 
-* The changed top's run ``power_respin_top_1`` was not made again after
-  its build folder was lost with the machine it ran on (section The changed
-  top on the same activity); its figures there are those recorded when it
-  ended, and its table file is not kept.
 * The idle run through the changed slice, and the fabric, whose layout the
   respin does not touch.
-* The base's gate-level build and workload dump were not made again. They are
-  the release run's (``make targets`` in part 2 of ``release_1``, commit
+* For ``power_respin_1`` (the slice), the base's gate-level build and
+  workload dump were not made again. They are the release run's (``make targets`` in part 2 of ``release_1``, commit
   381f712), and their recorded source hashes match the netlists read here.
