@@ -33,13 +33,20 @@ draws at commits 50acc25 to 74fed68, on the same layouts, and the changed
 levels' seed 1 too. The default draws are those of the whole sign-off runs of
 ``release_1``.
 
+Run ``drc_coverage_3`` drew the top's seeds 10 to 20 with ``make`` at commit
+2f01ce0 (the same sign-off configurations; sign-off 1.6d), on layouts rebuilt
+once more with ``make final``, whose DEF files are again byte-identical to
+the release's. Three lanes of 4 cores ran side by side, 3,300 to 3,950 s a
+draw, with a peak of 3.7 GB each. The slice's and fabric's rows are those of
+``drc_coverage_2``.
+
 ================  ==================  ======================  ========================
 Level             Draws               Windows covered         Markers beyond the
                                                               stock rules
 ================  ==================  ======================  ========================
 tsf_slice         default, 1 to 13    210 of 324 (64.8%)      0 in every draw
 tsf_fabric        default, 1 to 13    83 of 115 (72.2%)       0 in every draw
-tsf_top           default, 1 to 9     1,294 of 1,591 (81.3%)  0 in every draw
+tsf_top           default, 1 to 20    1,532 of 1,591 (96.3%)  0 in every draw
 tsf_slice-respin  default, 1          108 of 324 (33.3%)      0 in both draws
 tsf_top-respin    default, 1          531 of 1,591 (33.4%)    0 in both draws
 ================  ==================  ======================  ========================
@@ -48,22 +55,23 @@ Every draw passed its drc check: no marker beyond the 12 rules that stock
 blocks break too, and no wire, via, pin or cell of the database missing
 from the GDS. The stock markers, which sign-off does not judge, number
 17,271 to 19,570 per fabric draw, 25,747 to 28,355 per slice draw and
-304,085 to 316,036 per top draw.
+302,544 to 316,088 per top draw.
 
 Windows not drawn before, per draw in seed order from the default
 (``coverage.py sum``)::
 
     tsf_slice   65 43 25 14 15 11  7 10  4  2  4  1  5  4
     tsf_fabric  36 18  5  2  7  0  3  3  2  2  3  0  1  1
-    tsf_top    319 211 158 148 109 98 88 69 51 43
+    tsf_top    319 211 158 148 109 98 88 69 51 43 41 33 32 33 21 18 15 12 10 13 10
 
 What is not reached
 -------------------
 
-The 95% share was not reached at any level. A draw is not uniform over the
-die: it favours windows with more layout. Fourteen independent draws of 65
-of the slice's 324 windows would leave about 4% undrawn, and of 36 of the
-fabric's 115 about 0.5%; the real draws left 35.2% and 27.8%, and their last
+The top reaches 95% (``make drc-coverage-tsf_top`` passes); its 59 undrawn
+windows are spread over the die, most of them alone. The partitions do not.
+A draw is not uniform over the die: it favours windows with more layout.
+Fourteen independent draws of 65 of the slice's 324 windows would leave
+about 4% undrawn, and of 36 of the fabric's 115 about 0.5%; the real draws left 35.2% and 27.8%, and their last
 five draws added 16 windows at the slice and 7 at the fabric. So more seeds
 alone will not reach 95% at the partitions. The windows never drawn
 (columns from the left, rows from the top; ``#`` drawn, ``.`` never
@@ -97,8 +105,84 @@ of its lower half, where a window holds mostly a macro's blockage::
     ##################
     .....#############
 
-The top's draws still add 40 to 50 windows a draw; its undrawn windows are
-spread over the die (``make drc-coverage-tsf_top`` prints the map), and at
-29 to 37 minutes a draw on 8 cores the further draws that it would need
-were not made. ``make drc-coverage-<level>`` fails at every level for this
-reason, and the item stays open.
+``make drc-coverage-tsf_slice`` and ``make drc-coverage-tsf_fabric`` fail
+for this reason, and the item stays open there. The windows that no draw
+covered were checked by the stand-in below instead.
+
+The undrawn windows: the flow's deck as a stand-in
+--------------------------------------------------
+
+Since sign-off's draws do not reach the partitions' sparse and macro
+windows in any number of seeds that can be run, ``make
+drc-undrawn-<level>`` (``scripts/drc/undrawn.py``, commit 64280ba) stands in
+for them. It is not sign-off's check and does not replace it: it clips each
+window that no draw covered from the die's GDS with a 2 um halo, runs the
+flow's own KLayout deck for the kit on it, and counts every marker whose
+centre lies in the window proper. It does the same for up to 24 drawn
+windows beside the undrawn ones, which all passed sign-off with no marker
+beyond the stock rules. A rule broken in an undrawn window and in none of
+the drawn ones fails the check. One rule reaches further than the halo
+(``ACTIVE.LUP.1`` looks 30 um round a device for its well tap), so a window
+that shows such a rule runs again with a 32 um halo, and that run stands.
+The check does not judge how many markers of a stock rule a window holds.
+
+Run ``drc_undrawn_1`` is ``make drc-undrawn-tsf_slice`` (4 jobs) and ``make
+drc-undrawn-tsf_fabric`` (1 job) at commit 64280ba, on the layouts above and
+the draw records of the table. Both passed; records in
+``runs/drc/undrawn-tsf_slice.json`` and ``runs/drc/undrawn-tsf_fabric.json``.
+Markers by the window under their centre, in the sampled drawn windows and
+in the undrawn ones (window counts in brackets)::
+
+    tsf_slice: 114 undrawn and 24 drawn windows, 6 to 132 s a window
+    rule                       drawn  (windows)  undrawn  (windows)
+    (unnamed)                     90         21       18          6
+    GATE.S.1                      11          1        0          0
+    LIG.LISD.S.7LIG.LISD.S.7     120         16       16          3
+    LIG.S.4-5                     79         22       17          7
+    M4.S.3                         1          1        2          1
+    M4.S.4                         1          1        0          0
+    M4.S.5                       375         19       22          5
+    M5.S.5                       116         14       28          8
+    V0.S.1                        84         22        7          5
+    V2.M3.AUX.2                   11         11        9          9
+    V4.M5.AUX.2                   18          9       92         46
+    V5.M6.AUX.2                   33         18      167         80
+    no rule is broken in the undrawn windows that the drawn ones do not break too
+
+    tsf_fabric: 32 undrawn and 17 drawn windows, 6 to 127 s a window;
+    window 109 again with the 32 um halo (356 s)
+    rule                       drawn  (windows)  undrawn  (windows)
+    (unnamed)                     18          6        7          3
+    LIG.LISD.S.7LIG.LISD.S.7      60          8       80         10
+    LIG.S.4-5                     15          6        6          3
+    M4.S.5                        52          3        0          0
+    M5.S.5                         6          2        4          1
+    V0.S.1                        21         10       21         11
+    V2.M3.AUX.2                    6          6        6          6
+    V4.M5.AUX.2                   18          9       18          9
+    V5.M6.AUX.2                   32         13       48         22
+    no rule is broken in the undrawn windows that the drawn ones do not break too
+
+The names are the deck's own; ``(unnamed)`` is a category that the deck
+writes without a name, and ``LIG.LISD.S.7`` repeats its name in the deck.
+Every rule broken in the undrawn windows is broken in the drawn ones too, so
+sign-off counts it as stock. The vias between M4 and M6
+(``V4.M5.AUX.2``, ``V5.M6.AUX.2``) break their rule more often over the
+slice's macros than beside them: those are the power grid's via stacks over
+the macros' blockage, of the same rule as in the drawn windows.
+
+An earlier form of the script, with the 2 um halo alone, failed the fabric
+on two ``ACTIVE.LUP.1`` markers in window 109 at the die's top edge, a rule
+that no drawn window broke. Run with a 32 um halo, the deck found no
+``ACTIVE.LUP.1`` marker in that whole clip: the well taps lay outside the
+narrow halo. That is why a failing window now runs again wide. The bad
+input, ``make drc-undrawn-bad``, copies the fabric's window reports, adds
+one ``M8.S.1`` marker at the centre of its first undrawn window, and
+classifies them; it failed, as it must::
+
+    M8.S.1                         0          0        1          1
+    rules broken in undrawn windows and in none of the drawn ones: M8.S.1
+    bad input: a marker of M8.S.1 in an undrawn window fails the check, as it must
+
+The stand-in was not run at the top, whose draws reach 95% (above), nor at
+the changed levels.

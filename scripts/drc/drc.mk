@@ -10,7 +10,7 @@ DRC_COVERAGE := scripts/drc/coverage.py
 # Seeds drawn so far at each level; the default draw of the whole sign-off counts too
 DRC_SEEDS_tsf_slice ?= 1 2 3 4 5 6 7 8 9 10 11 12 13
 DRC_SEEDS_tsf_fabric ?= 1 2 3 4 5 6 7 8 9 10 11 12 13
-DRC_SEEDS_tsf_top ?= 1 2 3 4 5 6 7 8 9
+DRC_SEEDS_tsf_top ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
 DRC_SEEDS_tsf_slice-respin ?= 1
 DRC_SEEDS_tsf_top-respin ?= 1
 

@@ -38,13 +38,15 @@ hand-off view to the committed files by SHA-256. `signoff/pending` is
 empty.
 
 After the release, and without changing any layout, commit 643c18f adds
-`make power-respin-top`, whose run `power_respin_top_1` puts the changed
-block 10.9 uW above the base on the same activity
-(`runs/respin_power.rst`), and run `drc_coverage_2` draws further DRC
-windows of every base level on rebuilt layouts whose DEF files are the
-release's byte for byte (`runs/drc_coverage.rst`). Both items stay open
-below: the top's run was not repeated after its build folder was lost, and
-no level reaches 95% of its DRC windows.
+`make power-respin-top`, whose runs `power_respin_top_1` and (at commit
+2f01ce0) `power_respin_top_2` both put the changed block 10.90 uW above the
+base on the same activity (`runs/respin_power.rst`). Runs `drc_coverage_2`
+and `drc_coverage_3` (commits 643c18f and 2f01ce0) draw further DRC windows
+of every base level on rebuilt layouts whose DEF files are the release's
+byte for byte: the top reaches 96.3% of its windows, the partitions stay
+under 95%, and commit 64280ba runs the flow's own deck on the partitions'
+undrawn windows as a stand-in, which passes (run `drc_undrawn_1`,
+`runs/drc_coverage.rst`).
 
 The RTL is frozen at commit 1204f05: a later RTL change needs a reason from a
 report, a review or a failing test. The respin's changes stand as patches in
@@ -146,6 +148,7 @@ with its cores pinned, and the whole set took 18 minutes on this machine's
 | `make power-respin`, `make power-respin-bad` | the changed slice's power against the base's on the base bench's workload window, at gate level with parasitics, and its bad inputs (respin specification, Power; not in `make signoff`, since the gate-level build takes about an hour) |
 | `make power-respin-top` | the changed block's power against the base's on the respin's workload vectors, both whole blocks at gate level with parasitics, split by slice, fabric and the top's own cells (not in `make signoff`) |
 | `make drc-coverage-<level>`, `make drc-coverage-bad` | further draws of sign-off's DRC windows and the share of the die they cover, which must reach 95% (`runs/drc_coverage.rst`; not in `make signoff`) |
+| `make drc-undrawn-<level>`, `make drc-undrawn-bad` | the flow's own DRC deck on the partition's windows that no draw covered, against the drawn windows beside them; a stand-in, not sign-off (`runs/drc_coverage.rst`; not in `make signoff`) |
 | `make model` | the two Murphi protocol models (not in CI; needs the `rumur` package) |
 
 Every stage writes under `build/` and reruns only when the content of its
@@ -179,14 +182,19 @@ and Python 3.
 
 ## Open items
 
-* DRC beyond the default windows reaches 95% of no level
-  (`runs/drc_coverage.rst`, run `drc_coverage_2` at commit 643c18f): the
-  slice has 64.8% of its windows drawn in fourteen draws, the fabric 72.2%
-  in fourteen, the top 81.3% in ten, and each changed level 33% in two.
-  No draw found a marker beyond the stock rules. Sign-off's draws favour
-  windows with more layout: the partitions' last five draws added 16 and 7
-  windows, so more seeds alone will not reach 95% there, and a top draw
-  takes half an hour on 8 cores.
+* DRC beyond the default windows reaches 95% at the top only
+  (`runs/drc_coverage.rst`): the top has 96.3% of its windows drawn in
+  twenty-one draws (run `drc_coverage_3`, commit 2f01ce0), the slice 64.8%
+  in fourteen, the fabric 72.2% in fourteen (run `drc_coverage_2`, commit
+  643c18f), and each changed level 33% in two. No draw found a marker
+  beyond the stock rules. Sign-off's draws favour windows with standard
+  cells, so the partitions' macro and sparse windows are drawn seldom or
+  never, and `make drc-coverage-tsf_slice` and `make drc-coverage-tsf_fabric`
+  fail. In their place stands our own check, not sign-off's: the flow's DRC
+  deck on each undrawn window and on drawn windows beside them finds no rule
+  broken there that the drawn windows do not break too (run `drc_undrawn_1`,
+  commit 64280ba). It knows no stock list and does not judge how many
+  markers of a stock rule a window holds.
 * Mutant survivors that the specification gives an outcome but no port can
   make: a parity error on a beat from the fabric to a slice, and a calendar
   word with bad parity in the fabric. A fault injected at the partition
@@ -203,13 +211,13 @@ and Python 3.
   most of an hour in gate-level simulation and mutants.
 * The respin's same-activity power was measured at the slice (2.7 uW above
   the base, run `power_respin_1`) and at the whole block on the respin's
-  workload vectors (10.9 uW above the base, of which the spare gates used
-  by the change draw 0.013 uW, run `power_respin_top_1` with the scripts of
-  643c18f); sign-off's 3.3 mW and 13.2 mW come from the respin runs' longer
-  workload window (`runs/respin_power.rst`). The top's run was not made
-  again after its build folder was lost, so its figures are those recorded
-  when it ended. Neither `make power-respin` nor `make power-respin-top` is
-  part of `make signoff`, because each gate-level build takes about an hour.
+  workload vectors (10.90 uW above the base, of which the spare gates used
+  by the change draw 0.013 uW, runs `power_respin_top_1` and
+  `power_respin_top_2`, the second at commit 2f01ce0 with the same
+  figures); sign-off's 3.3 mW and 13.2 mW come from the respin runs' longer
+  workload window (`runs/respin_power.rst`). Neither `make power-respin` nor
+  `make power-respin-top` is part of `make signoff`, because each gate-level
+  build takes over an hour.
 * On the changed netlists the four-state simulator runs the respin's own
   cases by default; the whole patched bench there takes about 40 minutes,
   and was run once by hand (`eco/README.rst`).
