@@ -16,7 +16,9 @@ Clock           Frequency         Notes
 ``clk``         1.048576 GHz      2^17 times the 8 kHz network frame
                                   reference, so a frame is 131,072
                                   cycles
-``ring_clk``    100 MHz           Asynchronous to ``clk``
+``ring_clk``    100 MHz           Asynchronous to ``clk``. It may stop
+                                  while no ring request is outstanding,
+                                  and traffic does not need it.
 Scan shift      100 MHz on both   Mode ``shift``, with ``scan_en`` and
                                   ``scan_mode`` high
 ==============  ================  ============================================
@@ -91,8 +93,9 @@ synchronizers inside the block. Hold each one low for at least 16 cycles of
    its ring requests get retry.
 3. The timebase starts at the first ``frame_ref`` that comes at least 512
    cycles after ``rst_n`` is released, and the top's ``STATUS`` bit 0 goes
-   high. Its first period brings the partitions into step, so clients send
-   their first beats in the period after it.
+   high. Its first period (period 0) brings the partitions into step. The
+   ports take ingress beats from port cycle 4 of period 0, and clients
+   send their first cells in period 1.
 
 The two resets may also be used alone. A core reset stops traffic, clears
 the configuration and answers every queued ring request with retry. A ring
@@ -132,8 +135,11 @@ active by a switchover:
 
 Every later change follows the same steps on the shadow page. To be
 hitless it must be make-before-break (a slot changes owner only through a
-page in which it is unassigned), and each client must stay inside its
-arrival windows taken from the grants it really gets across the boundary.
+page in which both its calendar entry and its slot map word are invalid),
+and each client must stay inside its arrival windows taken from the grants
+it really gets, the old page's up to B − 1 and the new page's from B on. A
+client whose slot moves earlier must send earlier by the same number of
+slots.
 
 Mappers
 -------
@@ -154,8 +160,8 @@ The mapper on each client bus must keep to these rules:
 
 For example, a context that owns slots 10 and 200 sends one cell with its
 last beat in port cycles 17 to 396 and the next in 397 to 16 of the
-following period. Beats before the timebase has started, during reset and
-during the clearing walk are ignored.
+following period. Beats during reset, during the clearing walk and before
+port cycle 4 of period 0 are ignored.
 
 On the egress side every slot s leaves at port cycle 2s + 18 of the period
 after it was sent, with ``egr_ctx`` from the slot tag, and the receiver

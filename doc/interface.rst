@@ -64,23 +64,32 @@ address until the last beat arrives.
 
 The rules of the bus and what happens when one is broken:
 
-=======================================  =================================
-Case                                     Outcome
-=======================================  =================================
-Last beat with the context's first beat  Cell complete, placed as below
-staged
-Last beat in the cycle right after       Cell dropped, bus-rule error
-another last beat                        counted (``BUS_ERRORS``), the
-                                         context's staged beat cleared
-Last beat with no staged first beat      Beat dropped, bus-rule error
-                                         counted
-First beat with a first beat already     New beat replaces the staged one,
-staged                                   bus-rule error counted
-Context number at or above ``CONTEXTS``  Beat dropped, ``CONTEXT_ERRORS``
-                                         counted
-Beat during reset, the clearing walk or  Ignored, nothing counted
-before the timebase has started
-=======================================  =================================
++-----------------------------------------+----------------------------------------------+
+| Case                                    | Outcome                                      |
++=========================================+==============================================+
+| Last beat with the context's first beat | Cell complete, placed as below               |
+| staged                                  |                                              |
++-----------------------------------------+----------------------------------------------+
+| Last beat in the cycle right after      | Cell dropped, bus-rule error counted         |
+| another last beat                       | (``BUS_ERRORS``), the context's staged beat  |
+|                                         | cleared                                      |
++-----------------------------------------+----------------------------------------------+
+| Last beat with no staged first beat     | Beat dropped, bus-rule error counted         |
++-----------------------------------------+----------------------------------------------+
+| First beat with a first beat already    | New beat replaces the staged one, bus-rule   |
+| staged                                  | error counted                                |
++-----------------------------------------+----------------------------------------------+
+| Context number at or above ``CONTEXTS`` | Beat dropped, ``CONTEXT_ERRORS`` counted     |
++-----------------------------------------+----------------------------------------------+
+| Beat that breaks several rules          | Counted once, in ``CONTEXT_ERRORS`` if its   |
+|                                         | context is at or above ``CONTEXTS`` and      |
+|                                         | otherwise as one bus-rule error. A last beat |
+|                                         | with such a context still counts as a last   |
+|                                         | beat for the next beat.                      |
++-----------------------------------------+----------------------------------------------+
+| Beat during reset, the clearing walk or | Ignored, nothing counted                     |
+| before port cycle 4 of period 0         |                                              |
++-----------------------------------------+----------------------------------------------+
 
 Two last beats are therefore never in consecutive cycles. First beats may
 come in every cycle.
@@ -155,9 +164,9 @@ From then on it counts periods and frames on its own. A later pulse on a
 frame boundary is accepted silently; a pulse off the boundary sets the
 sticky ``FRAME_ERROR`` status bit, increments ``FRAME_ERRORS`` and is
 otherwise ignored, so traffic timing never jumps. A missing pulse is not an
-error. Until the timebase has started, ingress beats are ignored and the
-egress is idle. Period 0 brings the partitions into step, so a client
-sends its first beat in period 1 and the first cells leave in period 2.
+error. Until the timebase has started the egress is idle. Period 0 brings
+the partitions into step, and the ports take ingress beats from port cycle
+4 of period 0. Clients send their first cells in period 1.
 
 Calendars and the crossbar
 --------------------------
@@ -189,9 +198,10 @@ A ring write of 1 to ``CONTROL.ARM`` of the top node arms a switchover. If
 the write is executed in period j, the switchover takes effect at the
 boundary B = j + 2: period B − 1 = j + 1 is a whole period of notice, and
 grants in period B and later use the new page. The top's ``STATUS.PAGE``
-changes at the start of B. Note that cells whose last beat comes in the
-last cycles of period B − 2 (slots 0 and 1 of B − 1 close at port cycles
-508 and 510 of B − 2) are placed in B − 1, when the notice is known.
+changes at the start of B. Note that cells whose last beat comes at port
+cycle 507 of period B − 2 or later (the windows of slots 0 and 1 of B − 1,
+which close at port cycles 508 and 510 of B − 2) are placed by the rules of
+B − 1.
 
 During period B − 1 an ingress slice places a cell by the new page when the
 slot that it would fill by the old page has no grant left in B − 1 (the old
@@ -215,9 +225,13 @@ A switchover is hitless when both of these hold:
 
 1. Make-before-break: a slot of an input port that is assigned in both
    pages is assigned to the same context and output port in both. A slot
-   changes owner only through a page in which it is unassigned.
-2. For every context, the lead of its client over its grants plus the
-   distance by which its slots move stays within one period.
+   changes owner only through a page in which it is unassigned. A slot
+   counts as assigned in a page when its calendar entry or its slot map
+   word is valid.
+2. Every client stays inside its arrival windows taken from the grants it
+   really gets, the old page's up to B − 1 and the new page's from B on. A
+   slot that moves later by d slots allows a lead of at most 256 − d slots,
+   and one that moves earlier needs the client to send that much earlier.
 
 Each context's new-page pointer must be written before the arm. Under these
 conditions no cell is lost, duplicated or reordered. Breaking a condition
@@ -319,7 +333,8 @@ Address  Name          Contents
                        [2] switchover pending, [3] FRAME_ERROR (sticky)
 0x0002   CONTROL       Write: [0] ARM, [1] clear FRAME_ERROR. Reads 0.
 0x0003   FRAME_ERRORS  Off-boundary frame_ref pulses
-0x0004   PERIOD        [7:0] period number within the frame
+0x0004   PERIOD        [7:0] period number within the frame, 0 until
+                       the timebase has started
 =======  ============  ================================================
 
 Slice node (node 4 + slice number):
@@ -341,9 +356,12 @@ Address               Name            Contents
                                       egress context
 0x2000 + 16 c + r     CONTEXT         Context c, register r:
                                       0 POINTER0 ([15] valid, [7:0] slot),
-                                      1 POINTER1, 2 INGRESS_CELLS, 3 OVERRUNS,
-                                      4 UNDERRUNS, 5 EGRESS_CELLS,
-                                      6 EMPTY_SLOTS, 7 STAGED ([0], read-only)
+                                      1 POINTER1, 2 INGRESS_CELLS (cells
+                                      placed), 3 OVERRUNS, 4 UNDERRUNS,
+                                      5 EGRESS_CELLS, 6 EMPTY_SLOTS,
+                                      7 STAGED ([0], read-only). A pointer
+                                      reads back as written, its slot bits
+                                      included when the valid bit is clear.
 ====================  ==============  ==========================================
 
 In the respin revision bit 15 of the slice's ``STATUS`` is ``REPLAY_MISSED``.
@@ -367,8 +385,9 @@ Address             Name           Contents
 ==================  =============  =======================================
 
 The slot map, slot tag and calendar are memories; a write to one half of a
-slot map or slot tag word keeps the other half. Reads of unused bits return
-0.
+slot map or slot tag word keeps the other half. Reads of unused bits and of
+unlisted addresses return 0, and writes to unlisted addresses change
+nothing. Both are answered done.
 
 Resets
 ------
@@ -376,25 +395,30 @@ Resets
 =======================  ===================================================
 Event                    Outcome
 =======================  ===================================================
-``rst_n`` low            Traffic stops; every counter, pointer, staged flag
-                         and buffer flag is cleared; the timebase stops.
+``rst_n`` low            Traffic stops; every counter, pointer, staged
+                         flag, buffer flag and the top's sticky
+                         ``FRAME_ERROR`` is cleared; the timebase stops.
                          Ring requests to every node are refused with retry,
                          and requests already queued are answered with
                          retry.
 ``rst_n`` released       Each partition clears every calendar, slot map and
                          slot tag by a walk of all 256 addresses. The ports
-                         accept traffic from the first period that starts
-                         after the walk and the timebase's start.
+                         take ingress beats from port cycle 4 of period 0,
+                         and clients send their first cells in period 1.
 ``ring_rst_n`` low       Every ring node empties its flit register and both
-                         sides of both queues; ``ring_out_valid`` is low.
-                         Requests not yet answered get no response. Traffic
-                         and configuration run on.
+                         sides of both queues. ``ring_out_valid`` is low
+                         from the third ``ring_clk`` rising edge after
+                         ``ring_rst_n`` falls, and a flit can still leave at
+                         the two edges before it. Requests not yet answered
+                         get no response. Traffic and configuration run on.
 ``ring_rst_n`` released  The ring accepts flits again once both sides of
                          every node's queues are out of reset.
 =======================  ===================================================
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer at the top. In ``scan_mode`` the synchronizers are bypassed.
+Each reset clears the two stages of its synchronizer at the top
+asynchronously, and the logic is reset at the following clock edges. The
+release passes through both stages. In ``scan_mode`` the synchronizers are
+bypassed.
 
 Ring requests around a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -113,13 +113,17 @@ Neither 256x32 macro has a write mask, so a ring write to one half is a read
 and a write in two free cycles, and keeps the other half. A ring access that
 finds no free cycle within 512 cycles is answered with retry.
 
-The slot map has no free cycle when every slot has a cell arriving in the
-last cycle of its window, because each slot then needs a placement read and
-a slot-ahead read. The slot-ahead read is skipped when the entry already
-holds a cell or has one in flight, since the closing check cannot move a
-pointer then. At full load with clients that arrive early in their windows
-most of these cycles are free, but ring writes to the slot map can be
-answered with retry under a load of late clients.
+Each slot needs a placement read for its cell and a slot-ahead read for its
+closing. The slot-ahead read is skipped when the entry already holds a cell
+or has one in flight, since the closing check cannot move a pointer then. A
+cell whose last beat comes in the last cycle of its window is in flight when
+its slot closes, so at full load with every cell that late a cycle stays
+free and ring accesses to the slot map are answered done. The slot map runs
+out of free cycles when a cell is decided in every two-cycle window while
+the slots that close meanwhile have empty entries with nothing on the way.
+For example, a client that sends a cell every other cycle for a context with
+no valid pointer makes every cell an overrun and leaves every entry empty. A
+slot map access is then answered with retry after 512 cycles.
 
 Slot timing
 -----------
@@ -312,8 +316,9 @@ its entry.
 Slots 0 and 1 of B − 1 close at port cycles 508 and 510 of B − 2, before a
 slice has the notice. The placement decision for the cells of each closing
 therefore comes nine cycles after it (port cycle 2m + 5 for slot m), so the
-cells that arrive just after those two closings are decided in B − 1, at
-port cycles 7 and 9, with the notice known.
+cells of those two windows, whose last beats come from port cycle 507 of
+B − 2 on, are decided in B − 1, at port cycles 5 and 7, with the notice
+known.
 
 Each context's new-page pointer must be written before the arm, to the
 lowest slot of its new list. A context with no slot in the old page can
@@ -338,14 +343,16 @@ Hitless conditions
 ~~~~~~~~~~~~~~~~~~
 
 The Neepawa-TSF interface (section Switchover) states the two conditions,
-make-before-break and the lead plus slot move within one period. The second
-one is the same as saying that each client stays inside its arrival windows
-when they are taken from the grants it really gets, the old page's up to
-B − 1 and the new page's from B on. For example, a context that moves from
-slot 10 to slot 200 gets a window from the closing of slot 10 in B − 1 to
-the closing of slot 200 in B. A client that keeps its old timing and leads
-its old grants by more than 66 slots (256 − 190) sends its next cell before
-slot 200 of B has left, and that cell is an overrun.
+make-before-break and each client inside its arrival windows taken from the
+grants it really gets, the old page's up to B − 1 and the new page's from B
+on. For example, a context that moves from slot 10 to slot 200 gets a
+window from the closing of slot 10 in B − 1 to the closing of slot 200 in
+B. A client that keeps its old timing and leads its old grants by more than
+66 slots (256 − 190) sends its next cell before slot 200 of B has left, and
+that cell is an overrun. A context that moves from slot 200 to slot 10 must
+send the cell meant for slot 10 of B earlier than its old timing by 190
+slots. A client that keeps its old timing misses that closing, so slot 10 of
+B goes out empty, with an underrun and an ``EMPTY_SLOTS`` count.
 
 Control ring
 ------------
