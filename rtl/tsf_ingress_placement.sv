@@ -331,8 +331,10 @@ module tsf_ingress_placement
 
   // Closing prefetch (2m+4)
   // A cell of this window whose pointer is already at the slot fills it or
-  // finds it full, so the closing cannot fire and the read is saved.
-  assign earlier_fill = (last_placed && (last_target == look_slot)) || (read_try && (read_target == look_slot));
+  // finds it full, so the closing cannot fire and the read is saved. A
+  // new-page cell of window m-1 aimed at slot m is dropped when the old page
+  // still owns the slot, so it does not save the read.
+  assign earlier_fill = (last_placed && (last_target == look_slot)) || (read_try && !read_new && (read_target == look_slot));
   assign fetch = even_cycle && started && !sample_flag && !earlier_fill && !(cell_valid && peek);
 
   always_ff @(posedge clk) begin
@@ -394,8 +396,11 @@ module tsf_ingress_placement
   end
 
   // Closing check (2m+7)
-  // The cells of windows m-1 and m are not in the entry flag sample yet.
-  assign fire = close_ready && !(last_placed && (last_target == close_slot)) && !(check_try && (check_target == close_slot));
+  // The cells of windows m-1 and m are not in the entry flag sample yet. An
+  // old-page cell aimed at the slot is placed or finds the entry full, and a
+  // new-page one is dropped whenever the old page owns the slot, so only the
+  // first holds the closing back.
+  assign fire = close_ready && !(last_placed && (last_target == close_slot)) && !(check_try && !check_new && (check_target == close_slot));
 
   // Pointers
   assign pointer_access = pointer_request && !pointer_taken;
