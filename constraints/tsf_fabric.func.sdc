@@ -21,10 +21,22 @@ set_output_delay {*}$core -min 0 $boundary_outputs
 
 # Core clock: scan chains and enable
 # Scan ports keep the share of the period that they have in shift.
-set_input_delay {*}$core -max $partition_scan [get_ports {scan_in* scan_en}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$core -max $partition_scan [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_input_delay {*}$core -max $partition_scan [get_ports {scan_in[0] scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_en}]
+set_output_delay {*}$core -max $partition_scan [get_ports {scan_out[0]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0]}]
+
+# Ring clock: scan chain and enable
+# Chain 1 holds the ring node's registers, so its ports count from ring_clk,
+# and scan_en gets a second minimum delay on ring_clk for the node's registers.
+# Both clocks come from one tester source in shift, so these paths keep their
+# hold checks, which the crossings' exceptions would otherwise take away.
+# scan_en's setup stays on clk alone.
+set_input_delay {*}$ring -max $partition_scan [get_ports {scan_in[1]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[1]}]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+set_output_delay {*}$ring -max $partition_scan [get_ports {scan_out[1]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[1]}]
 
 # Ring clock: ring segment and ring reset
 set_input_delay {*}$ring -max $ring_boundary [get_ports {ring_in_* ring_rst_n}]
@@ -32,9 +44,8 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_* ring_rst_n}]
 set_output_delay {*}$ring -max $ring_boundary [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
-# Scan inputs into the ring clock's registers
-# scan_en and scan_in are timed against clk, but they only change between
-# shift and capture, never in functional use, and in shift both clocks run
-# at 10 ns. Their paths into ring_clk registers get one ring period, in place
-# of the one core period that bounds the synchronized crossings.
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
+# Scan enable into the ring clock's registers
+# scan_en only changes between shift and capture, never in functional use, and
+# in shift both clocks run at 10 ns. Its paths into ring_clk registers get one
+# ring period in place of the one core period that bounds the crossings.
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]

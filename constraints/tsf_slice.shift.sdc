@@ -28,10 +28,22 @@ set_output_delay {*}$core -max $core_boundary [get_ports ftx_*]
 set_output_delay {*}$core -min 0 [get_ports ftx_*]
 
 # Core clock: scan chains and enable
-set_input_delay {*}$core -max $partition_scan [get_ports {scan_in* scan_en}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$core -max $partition_scan [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_input_delay {*}$core -max $partition_scan [get_ports {scan_in[0] scan_in[1] scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_en}]
+set_output_delay {*}$core -max $partition_scan [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1]}]
+
+# Ring clock: scan chain and enable
+# Chain 2 holds the ring node's registers, so its ports count from ring_clk,
+# and scan_en gets a second minimum delay on ring_clk for the node's registers.
+# Both clocks come from one tester source in shift, so these paths keep their
+# hold checks, which the crossings' exceptions would otherwise take away.
+# scan_en's setup stays on clk alone.
+set_input_delay {*}$ring -max $partition_scan [get_ports {scan_in[2]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[2]}]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+set_output_delay {*}$ring -max $partition_scan [get_ports {scan_out[2]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[2]}]
 
 # Ring clock: ring segment and ring reset
 set_input_delay {*}$ring -max $ring_boundary [get_ports {ring_in_* ring_rst_n}]

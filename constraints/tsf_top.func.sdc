@@ -26,10 +26,23 @@ set_input_delay {*}$core -min 0 [get_ports frame_ref]
 # so the outside keeps only 20% of the period and the top's wire gets the rest
 # of what the partitions leave it (they take 55% for themselves).
 set scan [expr {0.2 * $clk_period}]
-set_input_delay {*}$core -max $scan [get_ports {scan_in* scan_en}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$core -max $scan [get_ports scan_out*]
-set_output_delay {*}$core -min 0 [get_ports scan_out*]
+set_input_delay {*}$core -max $scan [get_ports {scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[12] scan_in[14] scan_en}]
+set_input_delay {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[3] scan_in[4] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[12] scan_in[14] scan_en}]
+set_output_delay {*}$core -max $scan [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[12] scan_out[14]}]
+set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[12] scan_out[14]}]
+
+# Ring clock: scan chains and enable
+# The last chain of each slice and of the fabric (2, 5, 8, 11 and 13) and the
+# top's own chain 15 hold ring node registers, so their ports count from
+# ring_clk, and scan_en gets a second minimum delay on ring_clk for those
+# registers. Both clocks come from one tester source in shift, so these paths
+# keep their hold checks, which the crossings' exceptions would otherwise take
+# away. scan_en's setup stays on clk alone.
+set_input_delay {*}$ring -max $scan [get_ports {scan_in[2] scan_in[5] scan_in[8] scan_in[11] scan_in[13] scan_in[15]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[2] scan_in[5] scan_in[8] scan_in[11] scan_in[13] scan_in[15]}]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
+set_output_delay {*}$ring -max $scan [get_ports {scan_out[2] scan_out[5] scan_out[8] scan_out[11] scan_out[13] scan_out[15]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[2] scan_out[5] scan_out[8] scan_out[11] scan_out[13] scan_out[15]}]
 
 # Ring clock: control ring
 set_input_delay {*}$ring -max 4500 [get_ports ring_in*]
@@ -45,9 +58,8 @@ set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # The synchronizers' first stages take either value, so the resets have no hold check.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# Scan inputs into the ring clock's registers
-# scan_en and scan_in are timed against clk, but they only change between
-# shift and capture, never in functional use, and in shift both clocks run
-# at 10 ns. Their paths into ring_clk registers get one ring period, in place
-# of the one core period that bounds the synchronized crossings.
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
+# Scan enable into the ring clock's registers
+# scan_en only changes between shift and capture, never in functional use, and
+# in shift both clocks run at 10 ns. Its paths into ring_clk registers get one
+# ring period in place of the one core period that bounds the crossings.
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -793,7 +793,10 @@ next to the die's pins, and the top keeps 10% of the period (95.4 ps) for
 its buffer and wire on top of the 380 ps. The scan ports in ``shift`` get
 45% of the 10 ns period at the top and 55% at a partition, for the same
 reason. Budgets count from the mean clock arrival at the registers, so the
-clock tree's insertion delay is not part of them.
+clock tree's insertion delay is not part of them. The ports of the chains on
+``ring_clk`` count from that clock's registers, and ``scan_en``, which is
+timed on ``clk``, also has its hold checked against the ``ring_clk``
+registers that it reaches.
 
 =======================  ==========  ===========  ============  ==============
 Pins                     Level       Input delay  Output delay  Internal share

@@ -3,7 +3,6 @@
 source $::env(FLOW_DIR)/common.tcl
 
 set ::clock_tree_built 1
-set ::keep_scan_ring_paths 1
 load_design $::env(ECO_START)
 set started [clock milliseconds]
 

@@ -97,20 +97,7 @@ proc read_constraints {} {
     error "$misses constraints in $::env(SDC) match nothing"
   }
 
-  if {[info exists ::clock_tree_built] && $::clock_tree_built && ![info exists ::keep_scan_ring_paths]} {
-    drop_scan_ring_setup
-  }
   source $::platform/setRC.tcl
-}
-
-# Scan ports into ring_clk registers. The functional constraints time the scan
-# ports on clk and leave scan_en free, and once the tree is built these paths
-# fall under the one-period bound of the clock crossings, counted from the clk
-# registers' mean arrival. That leaves under 50 ps to reach the ring registers,
-# which no layout meets, so the flow drops their setup checks and the final
-# stage reports them apart. Sign-off still times them.
-proc drop_scan_ring_setup {} {
-  set_false_path -setup -from [get_ports {scan_en scan_in*}] -to [get_clocks ring_clk]
 }
 
 proc load_design {database} {

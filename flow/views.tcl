@@ -3,10 +3,8 @@
 source $::env(FLOW_DIR)/common.tcl
 
 # The views leave the port drivers out, which would otherwise count into every arc.
-# The scan paths into ring_clk stay in, as sign-off times them.
 set ::no_port_drivers 1
 set ::clock_tree_built 1
-set ::keep_scan_ring_paths 1
 set corner $::env(VIEW_CORNER)
 read_timing_libraries $corner
 read_db $build/final/$level.odb

@@ -2,9 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 
-# Sign-off times the scan paths into ring_clk, so the flow's relaxation stays out.
 set ::clock_tree_built 1
-set ::keep_scan_ring_paths 1
 read_timing_libraries
 read_db $build/final/$level.odb
 

@@ -216,12 +216,6 @@ gated_by = ["u_ring_node.u_core_reset_sync.second_stage", "u_ring_node.u_core_re
 reason = "Gray-coded FIFO pointers, one bit changing a step, into two-flop synchronizers that the node's reset handshake clears on both sides"
 
 [[crossing]]
-scheme = "other"
-from = ["u_ring_node.u_request_fifo.words"]
-to = ["scan_out"]
-reason = "the ring_clk scan chain ends on a request FIFO word; scan_out is read only in shift, where the tester runs both clocks at 10 ns from one source"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.u_response_fifo.words", "u_ring_node.u_request_fifo.words"]
 reason = "a FIFO word is read only after the write pointer that covers it has crossed through its synchronizer"

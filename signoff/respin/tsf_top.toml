@@ -169,14 +169,6 @@ scheme = "qualified"
 from = ["u_node.u_response_fifo.words", "u_node.u_request_fifo.words"]
 reason = "a FIFO word is read only after the write pointer that covers it has crossed through its synchronizer"
 
-# Scan outputs. Placement picks the register that ends the top's ring_clk
-# chain, so every register of the node is named, and only into scan_out.
-[[crossing]]
-scheme = "other"
-from = ["u_node.*", "u_fabric.scan_out", "u_slice*.scan_out"]
-to = ["scan_out"]
-reason = "the ring_clk scan chains of the top and of each partition end on ring_clk flops; scan_out is read only in shift, where the tester runs both clocks at 10 ns from one source"
-
 # Resets at the pins
 [[crossing]]
 scheme = "reset"
