@@ -80,18 +80,34 @@ proc crossing_source {inst} {
   return 0
 }
 
-# Order by location: stripes across the die, walked back and forth
+# Order by location: stripes across the die, walked back and forth. Within a
+# stripe the flops of one clock gate stay together, in the order of their mean
+# place, because a hop between two gates' flops crosses the skew between their
+# trees and most such hops need hold buffers.
 proc snake_order {insts} {
-  set keyed {}
+  set groups [dict create]
   foreach inst $insts {
     lassign [$inst getLocation] x y
     set row [expr {$y / $::stripe}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gate [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+    dict lappend groups [list $row $gate] [list $along $inst]
+  }
+  set keyed {}
+  dict for {key members} $groups {
+    lassign $key row gate
+    set sum 0
+    foreach member $members {
+      set sum [expr {$sum + [lindex $member 0]}]
+    }
+    lappend keyed [list $row [expr {double($sum) / [llength $members]}] $gate $members]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  foreach group [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] {
+    foreach member [lsort -integer -index 0 [lindex $group 3]] {
+      lappend ordered [lindex $member 1]
+    }
   }
   return $ordered
 }
