@@ -113,22 +113,22 @@ does not exist and must stop with exit 2.
 Results
 -------
 
-Run ``flat_timing_5`` was made on the final layouts of ``tsf_slice_route_14``
-and ``tsf_fabric_route_16`` (commit ``3f0d711``) and ``tsf_top_route_21``
-(commit ``70cc1f1``), with the spare groups in every level, built from an
-empty build folder. Every driver with a load had parasitics. Slacks are in
-ps, and every session passes.
+Run ``flat_timing_6`` was made on the final layouts of ``tsf_slice_route_15``,
+``tsf_fabric_route_17`` and ``tsf_top_route_22`` (commit ``f67f296``), with
+the spare groups in every level. Every driver with a load had parasitics.
+Slacks are in ps, and every session passes.
 
 =========================  ==========  ==========  ===========  ===========
 Group                      func, slow  func, fast  shift, slow  shift, fast
                            setup       hold        setup        hold
 =========================  ==========  ==========  ===========  ===========
-Overall                    33.2        11.5        4,357.6      11.5
-Slice to fabric            447.0       104.1       8,946.4      145.3
-Fabric to slice            478.6       44.4        8,929.0      52.0
-Slice to slice             8,870.9     122.3       8,870.9      122.3
-Top to partitions          100.2       23.5        4,370.3      101.7
-Partitions to top ports    171.3       95.7        5,004.2      95.7
+Overall                    34.3        9.2         4,290.5      11.3
+Slice to fabric            456.7       83.3        8,973.9      130.5
+Fabric to slice            443.2       56.8        8,897.9      69.4
+Slice to slice             8,890.8     127.7       8,890.8      127.7
+Top to partitions          131.9       9.8         4,333.3      55.2
+Partitions to top ports    174.1       100.9       4,938.0      100.9
+Switch to partitions       198.2       130.9       9,244.5      130.9
 =========================  ==========  ==========  ===========  ===========
 
 The worst paths of ``func`` mode were these:
@@ -136,35 +136,29 @@ The worst paths of ``func`` mode were these:
 =================================  ==============================================================================
 Check                              Path
 =================================  ==============================================================================
-Setup, overall                     ``u_slice1/u_ingress.u_buffer.bank_a_addr[2]`` to
-                                   ``u_slice1/u_ingress.u_buffer.first_page``
-Setup, slice to fabric             ``u_slice2/u_ingress.u_buffer.ftx_data[227]`` to
-                                   ``u_fabric/u_crossbar.gen_input[2].data_q[227]``
+Setup, overall                     ``u_slice3/u_ingress.u_placement.u_slot_map`` read data to
+                                   ``u_slice3/u_ingress.u_placement.flag_index[4]``
+Setup, slice to fabric             ``u_slice0/u_ingress.u_buffer.ftx_data[218]`` to
+                                   ``u_fabric/u_crossbar.gen_input[0].data_q[218]``
 Setup, fabric to slice             ``u_fabric/u_calendar.grant_slot[23]`` to
                                    ``u_slice2/u_ingress.u_buffer.grant_slot_q[7]``
-Setup, top to partitions           ``ing3_valid`` to the enable of ``u_slice3/u_ingress.u_clock_gate``
-Setup, partitions to top ports     ``u_slice0/u_egress.egr_data[85]`` to ``egr0_data[85]``
-Hold, overall                      ``ring_in_data[9]`` to ``u_node.u_request_fifo.words[6][9]`` (``ring_clk``)
-Hold, slice to fabric              ``u_slice0/u_ingress.u_buffer.ftx_data[135]`` to
-                                   ``u_fabric/u_crossbar.gen_input[0].data_q[135]``
-Hold, fabric to slice              ``u_fabric/u_crossbar.gen_output[2].data_q[161]`` to
-                                   ``u_slice2/u_egress.frx_data_q[161]``
-Hold, top to partitions            ``ing1_data[24]`` to ``u_slice1/u_ingress.u_assembler.beat_data[24]``
-Hold, partitions to top ports      ``u_slice2/u_ring_node.ring_out_data[44]`` to ``ring_out_data[44]``
+Setup, top to partitions           ``ing2_valid`` to the enable of ``u_slice2/u_ingress.u_clock_gate``
+Setup, partitions to top ports     ``u_slice0/u_egress.egr_data[163]`` to ``egr0_data[163]``
+Hold, overall                      ``scan_en`` to the scan enable of the top's ``u_timebase.tb_sync``
+Hold, slice to fabric              ``u_slice2/u_ingress.u_buffer.ftx_side[0]`` to
+                                   ``u_fabric/u_crossbar.in_side_q[32]``
+Hold, fabric to slice              ``u_fabric/u_crossbar.gen_output[3].data_q[76]`` to
+                                   ``u_slice3/u_egress.frx_data_q[76]``
+Hold, top to partitions            ``ing3_data[224]`` to ``u_slice3/u_ingress.u_assembler.beat_data[224]``
+Hold, partitions to top ports      ``u_slice2/u_ring_node.ring_out_data[47]`` to ``ring_out_data[47]``
 =================================  ==============================================================================
 
-Run ``flat_timing_4``, on the same partitions and the top of
-``tsf_top_route_20`` (commit ``3f0d711``), passed with 33.2 ps of setup and
-5.9 ps of hold, from ``ring_in_data[32]`` into the top's ring node, under
-the 6.3 ps of ``flat_timing_3``; the top alone read 16.7 ps of hold there.
-The top's routed-layout repair then kept 20 ps of hold instead of 3, and
-``flat_timing_5`` reads 11.5 ps on the same kind of path.
-
 In ``shift`` mode both clocks run at 10 ns, so the ring segments bound the
-boundary groups at the slow corner. In ``func`` mode the channels between
-the slices and the fabric keep at least 447.0 ps of setup slack, so flat
-timing asks for no repeater stage there. The worst hold path of the block
-is that of a ring input into the top's ring node, at 11.5 ps.
+boundary groups at the slow corner. The ports of the ``ring_clk`` scan chains
+are timed on ``ring_clk`` and keep their hold checks: the worst of them is
+``scan_in[13]`` into the fabric's ring node at 55.2 ps. In ``func`` mode the
+channels between the slices and the fabric keep at least 443.2 ps of setup
+slack, so flat timing asks for no repeater stage there.
 
 The earlier run ``flat_timing_1`` (commit ``b387686``, on ``tsf_slice_route_7``,
 ``tsf_fabric_route_9`` and ``tsf_top_route_11``) failed hold at the fast
@@ -183,26 +177,27 @@ repeats it on the final top, whose stitch and regions changed after that.
 Respin
 ------
 
-Run ``flat_timing_respin_1`` timed the respin's layout changes (commit
-``80e9564``) on the final base layouts of the runs above, with the changed
+Run ``flat_timing_respin_2`` timed the respin's layout changes on the final
+base layouts of ``flat_timing_6`` (commit ``f67f296``), with the changed
 top and slice netlists and parasitics. Every session passes, and every group
-that both revisions have reads the same slack as ``flat_timing_5``, except
-where noted below.
+that both revisions have reads within 1.1 ps of ``flat_timing_6``, except
+the overall setup below.
 
 =========================  ==========  ==========  ===========  ===========
 Group                      func, slow  func, fast  shift, slow  shift, fast
                            setup       hold        setup        hold
 =========================  ==========  ==========  ===========  ===========
-Overall                    33.2        11.5        4,357.6      11.5
-Top to partitions          100.0       23.3        4,370.2      101.7
-Switch to partitions       214.9       110.4       9,261.2      110.4
-Missed-replay flag         50.3        87.8        9,096.7      87.8
+Overall                    18.1        9.1         4,291.3      11.1
+Top to partitions          133.0       9.7         4,334.2      55.2
+Switch to partitions       198.3       131.0       9,244.6      131.0
+Missed-replay flag         268.6       44.0        9,314.9      44.0
 =========================  ==========  ==========  ===========  ===========
 
-The ``tb_switch`` register of the top's timebase reaches the slices' input
-flops (``tb_switch_q``) with 214.9 ps of setup and 110.4 ps of hold to
-spare. The flag's worst setup path runs from ``target_q[0]`` of a slice's
-register block through the eleven spare gates into the flag flop, and its
-worst hold path from the slice's ``rst`` register, which reaches the flop
-through the last NOR2. The top's change moved the worst ``top to
-partitions`` paths by 0.2 ps.
+The worst setup path of the respin is the top's own change, from
+``u_timebase.cycle[1]`` through the spare gates of the frame-boundary
+switchover into ``u_timebase.switch_state[0]``. The ``tb_switch`` register
+of the top's timebase reaches the partitions' input flops with 198.3 ps of
+setup and 131.0 ps of hold to spare. The flag's worst setup path runs from
+``target_q[1]`` of a slice's register block through the spare gates into
+the flag flop, and its worst hold path from the slice's ``rst`` register,
+which reaches the flop through the last NOR2.

@@ -447,7 +447,10 @@ Top                  1        ``ring_clk``    ``scan_in[15]``
 ===================  =======  ==============  ========================
 
 ``scan_out`` uses the same numbering. Chains are stitched by location after
-a first global placement, and ``scan_en`` gets a buffer tree. Every chain
+a first global placement, in stripes, and within a stripe the flops of one
+clock gate follow each other, since a hop between two gates' flops crosses
+the skew between their trees and most such hops need a hold buffer.
+``scan_en`` gets a buffer tree. Every chain
 ends on a register without reset, so the top gates each of the sixteen
 ``scan_out`` ports with ``scan_mode`` and a buffer. Outside scan mode the
 block's ``scan_out`` is low from the first cycle, as the RTL's tied-off
@@ -960,6 +963,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit 1204f05. From there on an RTL change needs a
-reason from a report, a review or a failing test, and coverage (99.1% of
-lines and 98.6% of branches, 90% required) runs in CI with the other
-function checks.
+reason from a report, a review or a failing test, and coverage (90% of
+lines and branches required) runs in CI with the other function checks.
+The one change since is the placement's closing check at commit 0de618c,
+for a failing bench case (``switch_dropped_cell``).

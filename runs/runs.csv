@@ -108,3 +108,12 @@ tsf_top_cts_20,tsf_top,cts,60.6,0.0,16.0,,,944.7,4.8,
 tsf_top_global_route_20,tsf_top,global_route,40.9,0.0,21.3,0,,1013.6,5.1,
 tsf_top_route_20,tsf_top,route,77.7,0.0,16.7,0,0,1013.6,5.1,3f0d711
 tsf_top_route_21,tsf_top,route,82.1,0.0,22.1,0,0,1083.7,5.5,70cc1f1
+tsf_slice_cts_15,tsf_slice,cts,-1.2,-2.8,6.2,,,7400.4,51.3,
+tsf_slice_global_route_15,tsf_slice,global_route,-2.7,-4.4,11.1,0,,7543.2,52.3,
+tsf_slice_route_15,tsf_slice,route,10.9,0.0,10.5,0,0,7613.0,52.7,f67f296
+tsf_fabric_cts_17,tsf_fabric,cts,41.3,0.0,6.3,,,3086.8,44.2,
+tsf_fabric_global_route_17,tsf_fabric,global_route,16.9,0.0,9.6,0,,3202.2,45.8,
+tsf_fabric_route_17,tsf_fabric,route,31.4,0.0,13.9,0,0,3236.2,46.3,f67f296
+tsf_top_cts_22,tsf_top,cts,62.5,0.0,16.0,,,941.7,4.7,
+tsf_top_global_route_22,tsf_top,global_route,78.7,0.0,20.2,0,,1034.6,5.2,
+tsf_top_route_22,tsf_top,route,96.2,0.0,21.1,0,0,1034.6,5.2,f67f296
