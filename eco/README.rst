@@ -295,9 +295,11 @@ and B 54 nm apart on one M2 track, so none can take two different nets there
 on the next, so paired inputs make one an OR gate, which serves the
 qualifier, settled a cycle ahead of the boundary. The boundary passes a NAND2
 and an inverter, both measured from the boundary's driver and the state
-machine's pins alone. On the final base top an AO22 used as the AND gate
-stood 39 um from the state machine and left 1.8 ps of setup slack, and the
-NAND2 and inverter, 11 and 12 um from it, leave 57.6 ps.
+machine's pins alone. On release 1.0.1's base top an AO22 used as the AND
+gate stood 39 um from the state machine and left 1.8 ps of setup slack, and
+the NAND2 and inverter, 11 and 12 um from it, left 57.6 ps. On the top of run
+``fifth_pass`` they stand 12.6 and 13.5 um from their inputs' drivers
+and leave 17.0 ps in the flow's timing and 27.3 ps in sign-off's.
 
 The script finds the boundary by its function and does not rely on a net
 name. It evaluates every net of the fan-in of the three ``switch_state``
@@ -396,29 +398,36 @@ stage counts the spares whose output still has its via
 Results
 ~~~~~~~
 
-On the base's final layouts (commit ``fff3f48``, base built from an empty
-folder by ``make signoff`` at commit ``c86af55``), each change run on 6
-threads (run ``eco_final_1``):
+On the base's final layouts of run ``fifth_pass`` (commit ``f67f296``, the
+layouts of ``tsf_slice_route_15`` and ``tsf_top_route_22``), each change run
+on 6 threads:
 
 =======================================  ==================================  ==================================
 Figure                                   Slice                               Top
 =======================================  ==================================  ==================================
 Gates (limit under 30)                   11 (6 NOR2, 2 NAND2, 3 INV)         12 (5 NOR2, 4 NAND2, 2 INV, 1 AO22)
-Spares passed over for facing line ends  12                                  8
-Nets rerouted                            92                                  27
-Longest new wire                         ``respin_status_clear``, 38.6 um    ``respin_past_armed``, 36.6 um
+Spares passed over for facing line ends  2                                   3
+Nets rerouted                            63                                  27
+Longest new wire                         ``respin_flag_hold``, 50.5 um       ``respin_notice_open``, 48.5 um
 V1 vias added or removed                 0                                   0
 Router violations, antenna nets          0, 0                                0, 0
-Setup WNS, final stage and change        8.5 ps, 6.4 ps                      82.1 ps, 57.6 ps
-Hold WNS, final stage and change         10.3 ps, 11.2 ps                    22.1 ps, 22.1 ps
-Run time                                 45 s wall                           23 s wall
+Setup WNS, final stage and change        10.9 ps, 10.9 ps                    96.2 ps, 17.0 ps
+Hold WNS, final stage and change         10.5 ps, 10.5 ps                    21.1 ps, 21.1 ps
+Time of the change itself                8.8 s                               10.0 s
 =======================================  ==================================  ==================================
 
 Most of the slice's rerouted nets are neighbours that the router moved
 above M1. The top's worst setup path runs from ``cycle[1]`` through the
-boundary, the NAND2 and the inverter into ``switch_state[2]``. Both XORs
-pass, with all 19 layers through M1 identical (``make eco-xor-tsf_slice``
-and ``eco-xor-tsf_top``).
+boundary's gates into the state machine; sign-off reads 27.3 ps there. Both
+XORs pass, with all 19 layers through M1 identical (``make eco-xor-tsf_slice``
+and ``eco-xor-tsf_top``). On this layout the top's boundary gate is the
+nearest MUX2 spare, wired as an AND gate, where release 1.0.1's layout gave
+an AO22.
+
+On release 1.0.1's layouts (commit ``fff3f48``, run ``eco_final_1``) the same
+scripts took 11 and 12 gates, rerouted 92 and 27 nets, and left the slice
+8.5 ps and 6.4 ps of setup before and after its change and the top 82.1 and
+57.6 ps. The scripts did not change for the new layouts, so none is retired.
 
 An earlier form on the same layouts, with two AO21 gates at the slice,
 stopped as not clean: the nearest AO21 spares that could take two nets stood
