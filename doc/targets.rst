@@ -167,58 +167,60 @@ Measured figures
 ----------------
 
 Every figure below was measured by the make target in its row, on the input
-whose sha256 begins as shown, in a checkout built from an empty build folder:
-the partitions at commit ``3f0d711`` (runs ``tsf_slice_route_14`` and
-``tsf_fabric_route_16``) and the top at commit ``70cc1f1`` (run
-``tsf_top_route_21``), whose only change was the top's routed-layout hold
-margin. The power runs used the final netlists and their parasitics.
+whose sha256 begins as shown, in the checkout of run ``fifth_pass`` at commit
+``f67f296`` (runs ``tsf_slice_route_15``, ``tsf_fabric_route_17`` and
+``tsf_top_route_22``). The power runs used the final netlists and their
+parasitics.
 
 =================  ==========  ======  =================  ========  ==========================================
 Target             Level       Stage   Figure             Verdict   Run (input)
 =================  ==========  ======  =================  ========  ==========================================
-Utilization        tsf_slice   placed  48.1%              pass      ``target-utilization-tsf_slice``
-                                                                    (``4_placed.def`` d430df1a)
-Utilization        tsf_slice   routed  53.1%              pass      same, ``TARGETS_STAGE=routed``
-                                                                    (``final/tsf_slice.def`` 962799da)
-Utilization        tsf_fabric  placed  41.4%              pass      ``target-utilization-tsf_fabric``
-                                                                    (``4_placed.def`` 008a28c0)
-Utilization        tsf_fabric  routed  46.4%              pass      same, ``TARGETS_STAGE=routed``
-                                                                    (``final/tsf_fabric.def`` 8987630c)
+Utilization        tsf_slice   placed  47.6%              pass      ``target-utilization-tsf_slice``
+                                                                    (``4_placed.def`` dc575d7c)
+Utilization        tsf_slice   routed  52.7%              pass      same, ``TARGETS_STAGE=routed``
+                                                                    (``final/tsf_slice.def`` 4efa3a58)
+Utilization        tsf_fabric  placed  41.2%              pass      ``target-utilization-tsf_fabric``
+                                                                    (``4_placed.def`` 7d04063a)
+Utilization        tsf_fabric  routed  46.3%              pass      same, ``TARGETS_STAGE=routed``
+                                                                    (``final/tsf_fabric.def`` 922ce415)
 Channels           tsf_top     placed  widest 10.848 um   pass      ``target-channels``
-                                                                    (``4_placed.def`` 7e92af2b)
+                                                                    (``4_placed.def`` d5536880)
 Channels           tsf_top     routed  widest 10.848 um   pass      same, ``TARGETS_STAGE=routed``
-                                                                    (``final/tsf_top.def`` 75ad402e)
-SLVT share         tsf_slice   synth   0.01%              pass      ``target-slvt-tsf_slice`` (8ef43815)
-SLVT share         tsf_slice   placed  10.32%             pass      same (d430df1a)
-SLVT share         tsf_slice   routed  4.78%              pass      same, routed (962799da)
+                                                                    (``final/tsf_top.def`` 3e90feb6)
+SLVT share         tsf_slice   synth   0.01%              pass      ``target-slvt-tsf_slice`` (504bc1c5)
+SLVT share         tsf_slice   placed  10.07%             pass      same (dc575d7c)
+SLVT share         tsf_slice   routed  4.19%              pass      same, routed (4efa3a58)
 SLVT share         tsf_fabric  synth   0.00%              pass      ``target-slvt-tsf_fabric`` (7a48c053)
-SLVT share         tsf_fabric  placed  2.81%              pass      same (008a28c0)
-SLVT share         tsf_fabric  routed  3.13%              pass      same, routed (8987630c)
+SLVT share         tsf_fabric  placed  2.73%              pass      same (7d04063a)
+SLVT share         tsf_fabric  routed  2.25%              pass      same, routed (922ce415)
 SLVT share         tsf_top     synth   0.00%              pass      ``target-slvt-tsf_top`` (814e95f7)
-SLVT share         tsf_top     placed  0.00%              pass      same (7e92af2b)
-SLVT share         tsf_top     routed  0.97%              pass      same, routed (75ad402e)
-Spare groups       tsf_slice   placed  2.51%, 16.63 um    pass      ``target-spares-tsf_slice`` (d430df1a)
-Spare groups       tsf_slice   routed  2.28%, 16.63 um    pass      same, routed (962799da)
-Spare groups       tsf_fabric  placed  2.60%, 16.79 um    pass      ``target-spares-tsf_fabric`` (008a28c0)
-Spare groups       tsf_fabric  routed  2.32%, 16.79 um    pass      same, routed (8987630c)
-Spare groups       tsf_top     placed  12.61%, 16.47 um   pass      ``target-spares-tsf_top`` (7e92af2b)
-Spare groups       tsf_top     routed  10.69%, 16.47 um   pass      same, routed (75ad402e)
-IR drop            tsf_slice   routed  0.678%             pass      ``target-ir-budget``
-                                                                    (``report.json`` 994377df)
-IR drop            tsf_fabric  routed  0.319%             pass      same (``report.json`` dda80e34)
-IR drop            tsf_top     routed  1.441% (VSS),      pass      same (``report.json`` 89939645)
-                                       1.188% (VDD)
-IR drop, own grid  tsf_top     routed  0.780% (VDD),      pass      ``target-top-drop`` (``tsf_top.odb``
-analysis                               0.570% (VSS)                 f681c008), cross-check only
-IR drop, path      all         routed  2.119%             pass      ``target-ir-budget``
-Idle power         tsf_slice   routed  10.10%             pass      ``target-idle-power-tsf_slice``
-Idle power         tsf_fabric  routed  12.19%             pass      ``target-idle-power-tsf_fabric``
-Idle power         block       routed  10.77%             pass      ``target-idle-power-tsf_top``
+SLVT share         tsf_top     placed  0.00%              pass      same (d5536880)
+SLVT share         tsf_top     routed  1.26%              pass      same, routed (3e90feb6)
+Spare groups       tsf_slice   placed  2.54%, 16.63 um    pass      ``target-spares-tsf_slice`` (dc575d7c)
+Spare groups       tsf_slice   routed  2.29%, 16.28 um    pass      same, routed (4efa3a58)
+Spare groups       tsf_fabric  placed  2.61%, 16.47 um    pass      ``target-spares-tsf_fabric`` (7d04063a)
+Spare groups       tsf_fabric  routed  2.33%, 16.47 um    pass      same, routed (922ce415)
+Spare groups       tsf_top     placed  12.60%, 16.47 um   pass      ``target-spares-tsf_top`` (d5536880)
+Spare groups       tsf_top     routed  11.13%, 16.47 um   pass      same, routed (3e90feb6)
+IR drop            tsf_slice   routed  0.819%             pass      ``target-ir-budget``
+                                                                    (``report.json`` b61674bc)
+IR drop            tsf_fabric  routed  0.319%             pass      same (``report.json`` 6210f455)
+IR drop            tsf_top     routed  1.741% (VSS),      pass      same (``report.json`` 16947e11)
+                                       1.465% (VDD)
+IR drop, own grid  tsf_top     routed  0.870% (VDD),      pass      ``target-top-drop`` (``tsf_top.odb``
+analysis                               1.010% (VSS)                 c4b5f364), cross-check only
+IR drop, path      all         routed  2.560%             pass      ``target-ir-budget``
+Idle power         tsf_slice   routed  10.18%             pass      ``target-idle-power-tsf_slice``
+                                                                    (``tsf_slice.v`` a900448b)
+Idle power         tsf_fabric  routed  11.90%             pass      ``target-idle-power-tsf_fabric``
+                                                                    (``tsf_fabric.v`` 21eeff7d)
+Idle power         block       routed  10.78%             pass      ``target-idle-power-tsf_top``
+                                                                    (``tsf_top.v`` 0de7bc25)
 =================  ==========  ======  =================  ========  ==========================================
 
 Spare groups give the share of the level's cell area and the worst reach.
-The worst path from a bump to a cell is the top's 1.441% plus the slice's
-0.678%. The top's drop came down from 2.00% (VDD) and 2.11% (VSS) on
+The worst path from a bump to a cell is the top's 1.741% plus the slice's
+0.819%. The top's drop came down from 2.00% (VDD) and 2.11% (VSS) on
 ``tsf_top_route_15`` with the M7 pairs on the fabric's centre line and wider
 M8 and M9 straps (run record ``runs/third_pass.rst``).
 
@@ -237,17 +239,18 @@ from the dumps, and every driver with a load had parasitics.
 ==========  =========  =========  ======  ================  ==================
 Instance    Idle (mW)  Load (mW)  Ratio   Idle, clock (mW)  Idle, leakage (mW)
 ==========  =========  =========  ======  ================  ==================
-u_slice0    2.167      21.459     10.10%  1.185             0.071
-u_fabric    2.005      16.442     12.19%  1.113             0.026
-block       11.170     103.751    10.77%  6.254             0.316
+u_slice0    2.194      21.554     10.18%  1.190             0.082
+u_fabric    1.967      16.531     11.90%  1.062             0.028
+block       11.214     103.998    10.78%  6.200             0.364
 ==========  =========  =========  ======  ================  ==================
 
 The other three slices are within 0.06 mW of ``u_slice0`` under load and
-equal to it when idle. About half of the idle power is clock power, drawn by
-the clock trees and by the registers that no gate stops. The spare flops
-(236 on ``clk`` in a slice, 86 in the fabric) sit on the ungated clock, so the idle
-ratio rose from 7.18%, 10.59% and 8.08% on the layouts of the previous pass
-(commit 7d1b694, same method) to the figures above. On the synthesized
+equal to it when idle. About half of the idle power is clock power, drawn
+by the clock trees and by the registers that no gate stops. The spare flops
+(236 on ``clk`` in a slice, 86 in the fabric) sit on the ungated clock, so
+the idle ratio rose from 7.18%, 10.59% and 8.08% on the layouts of commit
+7d1b694, which had none, to 10.10%, 12.19% and 10.77% on release 1.0.1's
+(commits ``3f0d711`` and ``70cc1f1``), by the same method. On the synthesized
 netlists, with no tree, the ratios were 6.57%, 10.14% and 7.80%. The top's
 own logic (timebase, ring node, resets) draws the same power with and without
 traffic, which is why the top's target takes the whole block.

@@ -510,40 +510,40 @@ results go to ``ECO_BUILD`` (``build/respin/<level>/``). The top reads the
 partitions' views from ``ECO_VIEWS`` (the base's build folder), and its GDS
 takes the changed slice's GDS and the fabric's from ``ECO_FABRIC_GDS``.
 
-=====================  ================================================================
-Target                 What it does
-=====================  ================================================================
-``eco-tsf_slice``      Runs the change and writes the database, DEF, netlist, SPEF,
-                       ``eco_report.txt`` and ``eco.json``, to which it adds the
-                       SHA-256 of every input of the session. It fails when the
-                       change is not clean.
-``eco-gds-tsf_slice``  Merges the changed DEF with the cell layouts, as the base's GDS
-                       is made.
-``eco-xor-tsf_slice``  XOR of the changed GDS against the base's with
-                       ``scripts/gds_xor.py``, which fails when a layer through M1
-                       differs.
-``eco-xor-bad``        Runs the XOR on the made-up layouts of ``tests/cases/xor_bad/``:
-                       an M1 shape moved by 36 nm must fail it, a missing file must stop
-                       it, and an M2 wire moved must pass.
-``eco-tsf_top``,       The same for the top. Its GDS holds the changed slice.
+======================  ================================================================
+Target                  What it does
+======================  ================================================================
+``eco-tsf_slice``       Runs the change and writes the database, DEF, netlist, SPEF,
+                        ``eco_report.txt`` and ``eco.json``, to which it adds the
+                        SHA-256 of every input of the session. It fails when the
+                        change is not clean.
+``eco-gds-tsf_slice``   Merges the changed DEF with the cell layouts, as the base's GDS
+                        is made.
+``eco-xor-tsf_slice``   XOR of the changed GDS against the base's with
+                        ``scripts/gds_xor.py``, which fails when a layer through M1
+                        differs.
+``eco-xor-bad``         Runs the XOR on the made-up layouts of ``tests/cases/xor_bad/``:
+                        an M1 shape moved by 36 nm must fail it, a missing file must stop
+                        it, and an M2 wire moved must pass.
+``eco-tsf_top``,        The same for the top. Its GDS holds the changed slice.
 ``eco-gds-tsf_top``,
 ``eco-xor-tsf_top``
-``respin-equiv``       Proves both changed netlists against the patched RTL
-                       (``respin-equiv-tsf_slice``, ``respin-equiv-tsf_top``). Only a
-                       proof passes.
-``respin-equiv-bad``   Runs the proof on the base's routed top, which must not prove
-                       (exit 1 or 2).
-``respin-equiv-bad-``  Runs the slice's second leg on the base's routed slice, which
-``tsf_slice``          must not prove (exit 1 or 2).
-``eco-gate-limit-bad`` Runs the slice's change with the gate limit lowered to 11, which
-                       must stop it before any rewiring.
-``respin-signoff``     Runs all of the above, then a whole sign-off of the changed slice
-                       and top (the top reads the changed slice's views, written from
-                       its changed layout as the base's are), and flat timing of the
-                       respin (``check-flat-timing-respin``), and ends with the
-                       four-state runs (``respin-four-state``). ``make signoff`` runs
-                       it after the base's sign-off.
-=====================  ================================================================
+``respin-equiv``        Proves both changed netlists against the patched RTL
+                        (``respin-equiv-tsf_slice``, ``respin-equiv-tsf_top``). Only a
+                        proof passes.
+``respin-equiv-bad``    Runs the proof on the base's routed top, which must not prove
+                        (exit 1 or 2).
+``respin-equiv-bad-``   Runs the slice's second leg on the base's routed slice, which
+``tsf_slice``           must not prove (exit 1 or 2).
+``eco-gate-limit-bad``  Runs the slice's change with the gate limit lowered to 11, which
+                        must stop it before any rewiring.
+``respin-signoff``      Runs all of the above, then a whole sign-off of the changed slice
+                        and top (the top reads the changed slice's views, written from
+                        its changed layout as the base's are), and flat timing of the
+                        respin (``check-flat-timing-respin``), and ends with the
+                        four-state runs (``respin-four-state``). ``make signoff`` runs
+                        it after the base's sign-off.
+======================  ================================================================
 
 The XOR reads the layer names from the kit's KLayout layer properties and
 LEF/DEF map. Every layer that is not M2 to M9 or V1 to V9 counts as a layer

@@ -1,5 +1,5 @@
 Fourth pass: one clean sign-off of the base, and the respin on its layouts
-=========================================================================
+==========================================================================
 
 The base revision was rebuilt and signed off by one ``make signoff`` in a
 fresh checkout of commit c86af55 with an empty build folder, started early in

@@ -171,9 +171,10 @@ Block, respin                341.1536 mW
 Difference                   +10.90 uW       memories +0.09, cells +10.81
                                              (clock network +5.10, drivers
                                              of rerouted nets +3.04)
-Each slice                   +2.640, +2.759, the same split as the slice's
-                             +2.640, +2.759  own run: clock buffers and the
-                             uW              drivers of rerouted nets
+Each slice                   +2.640,         the same split as the slice's
+                             +2.759,         own run: clock buffers and the
+                             +2.640,         drivers of rerouted nets
+                             +2.759 uW
 Fabric                       +0.000 uW       its layout is the base's
 Top's own cells              +0.103 uW       of it, its twelve gates
                                              +0.0011 uW
