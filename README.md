@@ -14,94 +14,97 @@ respin of two changes (`doc/respin.rst`).
 
 ![Top level, routed: four slices, the fabric band, the top's region at its left; spare groups highlighted](runs/tsf_top_route.png)
 
-**Status: release 1.0.1, at commit 74fed68. Both revisions are signed off
-at every level with the release bars: the base's three levels and the
-respin's two changed levels (the fabric is the base's).** The release run
-`release_1_0_1` (`runs/release_1.0.1.rst`) is one `make signoff` in a fresh
-clone of 74fed68 with an empty build folder and an empty home folder, run
-to its end in one pass with nothing continued by hand, in 4 h 20 min with exit 0. It rebuilt every level
-to GDS, gave SIGNOFF PASS with `--release` at the slice (28 checks), the
-fabric (28), the top (29), the changed slice (29) and the changed top (30,
-its levels check included), and passed the reset, scan and flat timing
-checks, every target script, the respin's layout changes with their XOR,
-gate count and equivalence checks and bad inputs, flat timing and
-four-state runs of the respin, and the hand-off of both revisions.
+**Status: every level of both revisions is signed off with the release bars
+on the layouts of commit f67f296 (run `fifth_pass`): the base's three levels
+and the respin's two changed levels (the fabric is the base's). The commits
+after f67f296 change only records and documents.**
 
-Release 1.0.1 changes no RTL, constraint, floorplan or layout script of
-release 1.0 (commit ee073f2, `runs/release_1.rst`), and its layouts are the
-same. It answers every mutant survivor of release 1.0's draws and of a
-second draw of each base level with a directed case or a reasoned row
-(`tb/README.rst`), draws further DRC windows (`runs/drc_coverage.rst`),
-measures the respin's power on the same activity as the base's (respin
-specification, Power), runs the respin in the four-state simulator, and traces every
-hand-off view to the committed files by SHA-256. `signoff/pending` is
-empty.
+After release 1.0.1 two faults changed what was laid out. In period B − 1 the placement counted a new-page cell that it
+was about to drop as on its way to its slot, so a slot that changed owner
+directly kept the old owner's pointer after it had closed (commit 0de618c,
+RTL, with the bench case `switch_dropped_cell`, which fails on the previous
+RTL). In shift mode the crossings' clock-to-clock hold exceptions took hold
+away from the scan ports of the six `ring_clk` chains and from `scan_en`
+into `ring_clk` registers (commit c53e55f, constraints: those ports are now
+timed on `ring_clk`). Every level was laid out again from its RTL (commit
+f67f296: runs `tsf_slice_route_15`, `tsf_fabric_route_17` and
+`tsf_top_route_22`), the respin's metal-only changes were made again on the
+new base with the same scripts, and run `fifth_pass` (`runs/fifth_pass.rst`)
+gave SIGNOFF PASS with `--release` at the slice (29 checks), the fabric
+(29), the top (30), the changed slice (30) and the changed top (31), one
+run at a time, and passed the reset, scan and flat timing checks, the
+target scripts, the respin's XOR, gate count and equivalence checks with
+their bad inputs, and the hand-off of both revisions. Sign-off's shift reports now hold
+the ring chains' scan ports for hold; the worst is the fabric's
+`scan_in[1]`, 16.9 ps at the fast corner. No script of an ECO or metal
+change was retired: the respin's two layout changes run unchanged on the
+new base, and no other ECO stage exists.
 
-After the release, and without changing any layout, commit 643c18f adds
-`make power-respin-top`, whose runs `power_respin_top_1` and (at commit
-2f01ce0) `power_respin_top_2` both put the changed block 10.90 uW above the
-base on the same activity (`runs/respin_power.rst`). Runs `drc_coverage_2`
-and `drc_coverage_3` (commits 643c18f and 2f01ce0) draw further DRC windows
-of every base level on rebuilt layouts whose DEF files are the release's
-byte for byte: the top reaches 96.3% of its windows, the partitions stay
-under 95%, and commit 64280ba runs the flow's own deck on the partitions'
-undrawn windows as a stand-in, which passes (run `drc_undrawn_1`,
-`runs/drc_coverage.rst`).
+Run `fifth_pass` is not a release run. It was made stage by stage in a
+working checkout, not as one `make signoff` in a fresh clone, and its build
+folder was lost once, after the base's sign-offs and the changed slice's
+first. The layouts rebuilt from f67f296 had the same DEF files byte for byte
+(SHA-256 beginning 4efa3a58, 922ce415 and 3e90feb6), and every sign-off ran
+again on them, the base's with the same figures. The changed top's first run
+there failed on one bench run whose vectors the rebuilt folder lacked,
+since they had been made by a narrower target than `make respin-signoff`
+uses; with them made, its second run passed (`runs/fifth_pass.rst`). `signoff/pending` is empty. The
+last release run is `release_1_0_1` (commit 74fed68,
+`runs/release_1.0.1.rst`), on the layouts of release 1.0; its figures are
+kept in that record.
 
-The RTL is frozen at commit 1204f05: a later RTL change needs a reason from a
-report, a review or a failing test. The respin's changes stand as patches in
-`eco/`, applied to a copy.
+The RTL was frozen at commit 1204f05: a later RTL change needs a reason
+from a report, a review or a failing test, and the one since is the
+placement's closing check at commit 0de618c. The respin's changes stand as
+patches in `eco/`, applied to a copy.
 
 ## Targets and results
 
 Setup is at the slow corner and hold at the fast one, the worst of both
-modes, from the release run `release_1_0_1` at commit 74fed68
-(`runs/release_1.0.1.rst`, excerpts in `runs/signoff_*.txt` and
-`runs/signoff_checks.txt`). Its layouts are byte-identical to those of runs
-`tsf_slice_route_14`, `tsf_fabric_route_16` and `tsf_top_route_21`
-(commits 3f0d711 and 70cc1f1, record in `runs/third_pass.rst`), so every
-layout figure is the same as in release 1.0.
+modes, from run `fifth_pass` on the layouts of commit f67f296 (excerpts in
+`runs/signoff_*.txt` and `runs/signoff_checks.txt`, target figures with
+their inputs' SHA-256 in `doc/targets.rst`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS at every level | slice PASS (28 checks), fabric PASS (28), top PASS (29), each with `--release` | `make signoff` in a fresh clone of 74fed68 (`release_1_0_1`) |
-| Core clock, slow corner (SS, 0.63 V, 100 C) | 953.674 ps, 29/8 ps uncertainty, 5% OCV | slice setup +18.7 ps, hold +6.2 ps | whole sign-off of the slice in `release_1_0_1` |
-| | | fabric setup +51.1 ps, hold +10.8 ps | same, fabric |
-| | | top setup +83.4 ps, hold +21.7 ps (on the partitions' timing views) | same, top |
-| | | flat across the levels: setup +33.2 ps, hold +11.5 ps in both modes | `make check-flat-timing` in `release_1_0_1` (`doc/flat_timing.rst`) |
+| Sign-off verdict | SIGNOFF PASS at every level | slice PASS (29 checks), fabric PASS (29), top PASS (30, its levels check included), each with `--release` | whole sign-offs in `fifth_pass` |
+| Core clock, slow corner (SS, 0.63 V, 100 C) | 953.674 ps, 29/8 ps uncertainty, 5% OCV | slice setup +6.4 ps, hold +10.4 ps | whole sign-off of the slice in `fifth_pass` |
+| | | fabric setup +29.7 ps, hold +13.8 ps | same, fabric |
+| | | top setup +99.4 ps, hold +20.6 ps (on the partitions' timing views) | same, top |
+| | | flat across the levels: setup +34.3 ps, hold +9.2 ps in `func` and +11.3 ps in `shift` | `make check-flat-timing` in `fifth_pass` (`doc/flat_timing.rst`) |
 | Die area (goals of the limits) | slice 29,400, fabric 11,000, top 152,000 um2 | slice 29,393 (172.80 x 170.10 um), fabric 10,954 (222.91 x 49.14), top 151,763 (360.77 x 420.66) | sign-off goals, same runs |
-| Utilization, routed | slice 53%, fabric 46% | slice 53.1%, fabric 46.4% | `make target-utilization-*` on the routed layouts |
-| Spare groups: area share | at least 2% of each level's cell area | slice 2.28%, fabric 2.32%, top 10.69% (68, 34 and 146 groups) | `make target-spares-*` on the routed layouts |
-| Spare groups: reach | every row site within 20 um of a group | slice 16.63 um, fabric 16.79 um, top 16.47 um (worst) | same |
-| Spare gate outputs ready for a metal-only change | every one with a via and an M2 stub | slice 916 of 944, fabric 463 of 464, top 1,168 of 1,168 | route stage (`build/<level>/8_stubs.txt`) |
+| Utilization, routed | slice 53%, fabric 46% | slice 52.7%, fabric 46.3% | `make target-utilization-*` on the routed layouts |
+| Spare groups: area share | at least 2% of each level's cell area | slice 2.29%, fabric 2.33%, top 11.13% | `make target-spares-*` on the routed layouts |
+| Spare groups: reach | every row site within 20 um of a group | slice 16.28 um, fabric 16.47 um, top 16.47 um (worst) | same |
+| Spare gate outputs ready for a metal-only change | every one with a via and an M2 stub | slice 892 of 944, fabric 458 of 464, top 1,168 of 1,168 | route stage (`build/<level>/8_stubs.txt`) |
 | Channels between partitions | at most 12 um | 10.848 um | `make target-channels`, routed top |
-| SLVT share | at most 28% of cells | routed: slice 4.78%, fabric 3.13%, top 0.97% | `make target-slvt-*` |
-| Static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.68%, fabric 0.32%, top 1.44% (VSS; 1.19% VDD); worst path 2.12% (top 1.44% + slice 0.68%); the top's own grid analysis reads 0.78% as a cross-check | whole sign-offs; `make target-ir-budget` |
-| Workload power | (no limit) | slice 56.3 mW, fabric 33.7 mW, block 259.5 mW (the memories' stated power counted in each partition) | whole sign-offs |
-| Standard-cell power with no slot assigned | at most 15% of full load | slice 10.10%, fabric 12.19%, block 10.77% | `make target-idle-power-*`, final netlists with their extracted parasitics, typical corner |
+| SLVT share | at most 28% of cells | routed: slice 4.19%, fabric 2.25%, top 1.26% | `make target-slvt-*` |
+| Static IR drop | 3% per rail: 1% per partition, 2% top | slice 0.82%, fabric 0.32%, top 1.74% (VSS; 1.47% VDD); worst path 2.56% (top 1.74% + slice 0.82%); the top's own grid analysis reads 1.01% as a cross-check | whole sign-offs; `make target-ir-budget` |
+| Workload power | (no limit) | slice 56.2 mW, fabric 33.5 mW, block 258.9 mW (the memories' stated power counted in each partition) | whole sign-offs |
+| Standard-cell power with no slot assigned | at most 15% of full load | slice 10.18%, fabric 11.90%, block 10.78% | `make target-idle-power-*`, final netlists with their extracted parasitics, typical corner |
 | Throughput, full load on four ports | 1073.74 Gb/s | 1073.74 Gb/s | testbench run `workload`, and sign-off's bench |
-| Cells per level (synthesis, CONTEXTS = 32) | slice 21,000, fabric 19,000, top 8,500 (estimates) | slice 30,970, fabric 12,608, top 1,966 | `make synth` |
-| Placed and routed cells | about 111,500 in all | slice 45,170 (x4), fabric 21,504, top 8,371, taps and fill left out; 138,425 logic cells by sign-off's count of all levels | same runs |
+| Cells per level (synthesis, CONTEXTS = 32) | slice 21,000, fabric 19,000, top 8,500 (estimates) | slice 30,928, fabric 12,608, top 1,966 | `make synth` |
+| Placed and routed cells | about 111,500 in all | slice 44,383 (x4), fabric 21,016, top 7,772, taps and fill left out; 138,257 logic cells by sign-off's count of all levels | same runs |
 | Four-state reset (no control output unknown) | every level | passes on the RTL and the routed netlists of all three levels | `make check-reset-x RESET_X_ON="rtl netlist"` |
 | Scan shift through every chain | every level | passes on the placed netlists of all three levels, spare flops in the chains | `make check-scan-shift-*` |
-| Mutants | 26 of 30, 14 of 20 control | slice 29 and 19, fabric 26 and 17 (the top-level bench alone, as a release counts), top 30 and 17; a second draw (`--seed 2`) of each: slice 27 and 17, fabric 26 and 17, top 26 and 18 | whole sign-offs with `--release`; `runs/mutants_second_draw.txt` |
+| Mutants | 26 of 30, 14 of 20 control | slice 29 and 19, fabric 26 and 17 (the top-level bench alone, as a release counts), top 30 and 17; a second draw (`--seed 2`) of each on release 1.0.1's RTL: slice 27 and 17, fabric 26 and 17, top 26 and 18 | whole sign-offs with `--release`; `runs/mutants_second_draw.txt` |
 | Coverage | 90% of lines and branches | slice 99.1% and 98.7%, fabric 99.6% and 98.9%, top 99.1% and 98.6% | whole sign-offs |
 | Equivalence | netlist equal to RTL | routed netlists of all three levels proved | whole sign-offs |
 
-The respin (`doc/respin.rst`, `eco/README.rst`), from the same release run
-`release_1_0_1`, excerpts in `runs/signoff_tsf_slice-respin.txt`,
+The respin (`doc/respin.rst`, `eco/README.rst`), from the same run
+`fifth_pass`, excerpts in `runs/signoff_tsf_slice-respin.txt`,
 `runs/signoff_tsf_top-respin.txt` and `runs/signoff_checks.txt`:
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Gates per change | under 30, from the base's spare groups and kept flops | flag 11 (6 NOR2, 2 NAND2, 3 INV, the kept STATUS flop), switchover 12 (5 NOR2, 4 NAND2, 2 INV, 1 AO22) | `make eco-tsf_slice`, `eco-tsf_top` in `release_1_0_1`; the gate count stops the change when its limit is lowered to 11 |
-| Nets rerouted, longest new wire | (recorded) | slice 92 nets, 38.56 um; top 27 nets, 36.62 um | same |
-| Nothing changed through M1 | no cell added, removed, resized or moved; layers through M1 identical | frozen check: 0 changes in placement, base layers, clock tree, pins, outline, ports, V0 and M1 at both levels; XOR: all 19 layers through M1 identical at both levels, M2 to M6 (slice) and M2 to M7 (top) changed | `make eco-xor-tsf_slice`, `eco-xor-tsf_top` in `release_1_0_1` |
+| Gates per change | under 30, from the base's spare groups and kept flops | flag 11 (6 NOR2, 2 NAND2, 3 INV, the kept STATUS flop), switchover 12 (5 NOR2, 4 NAND2, 2 INV, 1 AO22) | `make eco-tsf_slice`, `eco-tsf_top` in `fifth_pass`; the gate count stops the change when its limit is lowered to 11 |
+| Nets rerouted, longest new wire | (recorded) | slice 63 nets, 50.51 um; top 27 nets, 48.48 um | same |
+| Nothing changed through M1 | no cell added, removed, resized or moved; layers through M1 identical | frozen check: 0 changes in placement, base layers, clock tree, pins, outline, ports, V0 and M1 at both levels; XOR: all 19 layers through M1 identical at both levels | `make eco-xor-tsf_slice`, `eco-xor-tsf_top`, and the whole sign-offs, in `fifth_pass` |
 | Equivalence with the patched RTL | proved | slice in two legs (patched RTL to its synthesis, that to the changed slice), top in one job; the base's netlists against the patched RTL not proved, as they must not be | `make respin-equiv`, `respin-equiv-bad` |
-| Respin sign-off verdict | SIGNOFF PASS at each changed level | slice PASS (29 checks), top PASS (30 checks, levels included); both with `--release`; the fabric is the base's | whole sign-offs in `release_1_0_1` |
-| Respin timing | as the base | slice setup +19.2 ps, hold +4.6 ps; top setup +67.4 ps, hold +21.7 ps; static drop 0.69% (slice) and 1.45% (top); power 59.6 mW (slice), 272.7 mW (block), from longer workload runs than the base's (respin specification, Power) | same |
-| Respin mutants | 26 of 30, 14 of 20 control | slice 29 and 18, top 29 and 17 | same |
-| Flat timing of the respin | both modes, both corners | setup +33.2 ps, hold +11.5 ps; `tb_switch` fan-out +214.9 / +110.4 ps; flag paths +50.3 / +87.8 ps | `make check-flat-timing-respin` in `release_1_0_1` |
+| Respin sign-off verdict | SIGNOFF PASS at each changed level | slice PASS (30 checks), top PASS (31 checks, levels included); both with `--release`; the fabric is the base's | whole sign-offs in `fifth_pass` |
+| Respin timing | as the base | slice setup +6.4 ps, hold +10.4 ps; top setup +27.3 ps, hold +20.6 ps; static drop 0.82% (slice) and 1.76% (top); power 59.5 mW (slice), 272.2 mW (block), from longer workload runs than the base's (respin specification, Power) | same |
+| Respin mutants | 26 of 30, 14 of 20 control | slice 29 and 19, top 29 and 17 | same |
+| Flat timing of the respin | both modes, both corners | setup +18.1 ps (the top's change), hold +9.1 ps in `func` and +11.1 ps in `shift`; `tb_switch` fan-out +198.3 / +131.0 ps; flag paths +268.6 / +44.0 ps | `make check-flat-timing-respin` in `fifth_pass` |
 
 ## Building and testing
 
@@ -182,19 +185,46 @@ and Python 3.
 
 ## Open items
 
-* DRC beyond the default windows reaches 95% at the top only
-  (`runs/drc_coverage.rst`): the top has 96.3% of its windows drawn in
-  twenty-one draws (run `drc_coverage_3`, commit 2f01ce0), the slice 64.8%
-  in fourteen, the fabric 72.2% in fourteen (run `drc_coverage_2`, commit
-  643c18f), and each changed level 33% in two. No draw found a marker
-  beyond the stock rules. Sign-off's draws favour windows with standard
-  cells, so the partitions' macro and sparse windows are drawn seldom or
-  never, and `make drc-coverage-tsf_slice` and `make drc-coverage-tsf_fabric`
-  fail. In their place stands our own check, not sign-off's: the flow's DRC
-  deck on each undrawn window and on drawn windows beside them finds no rule
-  broken there that the drawn windows do not break too (run `drc_undrawn_1`,
-  commit 64280ba). It knows no stock list and does not judge how many
-  markers of a stock rule a window holds.
+* The slice's sign-off setup slack is thin: +6.4 ps at the slow corner on
+  the layout of `tsf_slice_route_15`, down from +18.7 ps on release 1.0.1's.
+  The mended placement and the ring chains' hold repair made the slice
+  route at 55.8% first; the stitch by clock gate and a placement repair to
+  5 ps of setup margin brought it back to 52.7%, with less setup to spare
+  (`runs/fifth_pass.rst`).
+* DRC beyond the default windows was drawn on release 1.0.1's layouts and
+  not again on the layouts of f67f296 (`runs/drc_coverage.rst`). There the
+  top had 96.3% of its windows drawn in twenty-one draws (run
+  `drc_coverage_3`, commit 2f01ce0), the slice 64.8% in fourteen, the
+  fabric 72.2% in fourteen (run `drc_coverage_2`, commit 643c18f), and each
+  changed level 33% in two, with no marker beyond the stock rules. Sign-off's
+  draws favour windows with standard cells, so the partitions' macro and
+  sparse windows are drawn seldom or never, and `make drc-coverage-tsf_slice`
+  and `make drc-coverage-tsf_fabric` fail. In their place stood our own
+  check, not sign-off's: the flow's DRC deck on each undrawn window and on
+  drawn windows beside them found no rule broken there that the drawn
+  windows do not break too (run `drc_undrawn_1`, commit 64280ba). It knows
+  no stock list and does not judge how many markers of a stock rule a
+  window holds. The whole sign-offs of `fifth_pass` drew their default
+  windows on the new layouts and passed.
+* The respin's same-activity power (respin specification, Power) was
+  measured on release 1.0.1's layouts and not again on the new ones: the
+  changed slice 2.7 uW above the base (run `power_respin_1`) and the whole
+  block 10.90 uW above it on the respin's workload vectors (runs
+  `power_respin_top_1` and `power_respin_top_2`, commit 2f01ce0;
+  `runs/respin_power.rst`). Neither `make power-respin` nor
+  `make power-respin-top` is part of `make signoff`, because each
+  gate-level build takes over an hour. Sign-off's respin power figures
+  (59.5 mW at the slice, 272.2 mW for the block) come from the respin
+  runs' longer workload window.
+* The reference model and the design differ in two corners that no case
+  reaches, found by reading the model against the RTL. The model ignores
+  ingress beats before period 1, while the design takes them from port
+  cycle 4 of period 0 (interface, Frame reference and timebase). A last beat whose context
+  is CONTEXTS or more is a context error in both, but only the design also
+  takes it as the port's previous last beat, so a last beat in the next
+  cycle is a bus error in the design and not in the model. The bench's
+  cases send no beat before period 1 and no such pair, so neither
+  difference shows in any run.
 * Mutant survivors that the specification gives an outcome but no port can
   make: a parity error on a beat from the fabric to a slice, and a calendar
   word with bad parity in the fabric. A fault injected at the partition
@@ -209,15 +239,6 @@ and Python 3.
   frame boundary that comes 256 periods after the timebase starts (respin
   specification, Verification), so a whole respin run of the slice takes
   most of an hour in gate-level simulation and mutants.
-* The respin's same-activity power was measured at the slice (2.7 uW above
-  the base, run `power_respin_1`) and at the whole block on the respin's
-  workload vectors (10.90 uW above the base, of which the spare gates used
-  by the change draw 0.013 uW, runs `power_respin_top_1` and
-  `power_respin_top_2`, the second at commit 2f01ce0 with the same
-  figures); sign-off's 3.3 mW and 13.2 mW come from the respin runs' longer
-  workload window (`runs/respin_power.rst`). Neither `make power-respin` nor
-  `make power-respin-top` is part of `make signoff`, because each gate-level
-  build takes over an hour.
 * On the changed netlists the four-state simulator runs the respin's own
   cases by default; the whole patched bench there takes about 40 minutes,
   and was run once by hand (`eco/README.rst`).
@@ -227,12 +248,12 @@ and Python 3.
   (`doc/integration.rst`).
 * The input sums of the base layouts in the hand-off manifests are taken
   when the hand-off is packed, not when the layouts were made.
-* Cell counts are well over the plan's estimates at the slice (30,970 against
+* Cell counts are well over the plan's estimates at the slice (30,928 against
   21,000 at CONTEXTS = 32, the nearest of 32 to 64), and under them at the
   fabric and top. Nothing was padded or cut (specification, Sizes).
 * The die-area goals hold with little room: the slice is 7 um2 and the top
   237 um2 under theirs.
-* 28 of the slice's 944 spare gate outputs and 1 of the fabric's 464 lost
+* 52 of the slice's 944 spare gate outputs and 6 of the fabric's 464 lost
   their via in detailed routing, so a metal-only change passes those gates
   over.
 * A slot-map or slot-tag write whose write access falls at port cycle 3 or 4
