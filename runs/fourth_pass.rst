@@ -17,17 +17,17 @@ own checks. The layouts are byte-identical to those of ``tsf_slice_route_14``,
 ``962799dacd96``, ``8987630c5115`` and ``75ad402e601f``), so the flow repeats
 exactly at its pinned thread count.
 
-==========  ================  ============  ===========  ===========  ===========  ===========
-Level       Verdict           Setup SS, FF  Hold FF, SS  Static drop  Power        Die / goal
-                                                                                   (um2)
-==========  ================  ============  ===========  ===========  ===========  ===========
-tsf_slice   SIGNOFF PASS, 28  +18.7, +143.7 +6.2, +24.4  0.68%        56.3 mW      29,393 /
-            checks            ps            ps                                     29,400
-tsf_fabric  SIGNOFF PASS, 28  +51.1, +174.9 +10.8, +21.8 0.32%        33.7 mW      10,954 /
-            checks            ps            ps                                     11,000
-tsf_top     SIGNOFF PASS, 29  +83.4, +283.6 +21.7, +52.9 1.44%        259.5 mW     151,763 /
-            checks            ps            ps                                     152,000
-==========  ================  ============  ===========  ===========  ===========  ===========
+==========  ================  =============  ============  ===========  ===========  ===========
+Level       Verdict           Setup SS, FF   Hold FF, SS   Static drop  Power        Die / goal
+                                                                                     (um2)
+==========  ================  =============  ============  ===========  ===========  ===========
+tsf_slice   SIGNOFF PASS, 28  +18.7, +143.7  +6.2, +24.4   0.68%        56.3 mW      29,393 /
+            checks            ps             ps                                      29,400
+tsf_fabric  SIGNOFF PASS, 28  +51.1, +174.9  +10.8, +21.8  0.32%        33.7 mW      10,954 /
+            checks            ps             ps                                      11,000
+tsf_top     SIGNOFF PASS, 29  +83.4, +283.6  +21.7, +52.9  1.44%        259.5 mW     151,763 /
+            checks            ps             ps                                      152,000
+==========  ================  =============  ============  ===========  ===========  ===========
 
 The flows took 6 minutes from synthesis to the three GDS files, and the
 sign-off runs 19, 17 and 38 minutes. The checks that count as not applicable
