@@ -121,8 +121,8 @@ level, synthesis and placement of every level (spare groups included), the
 equivalence proof of the placed slice, the floorplan check (and its
 rejection of a bad placement), and early sign-off of every level.
 `scripts/ci_checks.py` runs the checks in four lanes side by side, each
-with its cores pinned, and the whole set took 18 minutes on this machine's
-15 cores (1,072 s on a fresh clone of cfed1ff). Other targets:
+with its cores pinned, and the whole set took 9 minutes on this machine's
+15 cores (536 s for `.ci/run` on a fresh clone of c239c37 with an empty home folder). Other targets:
 
 | Target | What it does |
 | --- | --- |
