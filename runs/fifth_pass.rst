@@ -166,5 +166,5 @@ Not run in this pass
 The further DRC draws beyond sign-off's default windows and the flow's own
 deck on the undrawn windows (``runs/drc_coverage.rst``) were made on release
 1.0.1's layouts and were not drawn again on these. The same-activity power
-of the respin (``make power-respin``, ``make power-respin-top``) was not
-measured again.
+of the respin was measured again on these layouts (run ``power_respin_2``,
+``runs/respin_power.rst``).

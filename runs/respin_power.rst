@@ -229,6 +229,45 @@ changed block passed (``BENCH PASS``). Every figure equals
 equals ``dut``, and the same two instances in the other three slices; the
 last line is wrapped here.)
 
+On the layouts of f67f296
+-------------------------
+
+Run ``power_respin_2`` is ``make power-respin`` and ``make power-respin-top``
+on the layouts of run ``fifth_pass`` (commit f67f296, with the respin's
+layout changes made again on them; scripts unchanged since 643c18f). The base
+block's gate-level build is the one that the idle power targets of
+``fifth_pass`` made from the three final netlists, and the two changed
+builds were made anew. As before, the base bench failed the changed slice
+and the base block only on the four slice ``STATUS`` reads after the window
+that carry or expect the missed-replay flag, and the changed block passed
+its run (``BENCH PASS``); all three runs measured 1073.74 Gb/s.
+
+.. code-block:: text
+
+   instance     base mW respin mW       all  memories     cells     clock    change  rerouted
+   u_slice0     73.8519   73.8544     +2.51     +0.02     +2.49     +1.62   +0.0013     +0.08
+   u_slice1     73.8957   73.8982     +2.54     +0.02     +2.52     +1.62   +0.0013     +0.09
+   u_slice2     73.8517   73.8542     +2.51     +0.02     +2.49     +1.62   +0.0013     +0.08
+   u_slice3     73.8975   73.9000     +2.55     +0.02     +2.53     +1.62   +0.0013     +0.09
+   RESPIN POWER tsf_slice: base 73.8742 mW, respin 73.8767 mW, difference +2.53 uW, ...
+
+   dut         341.4139  341.4242    +10.30     +0.07    +10.23     +6.69   +0.0070     +0.34
+     u_slice0 to u_slice3   +2.515, +2.546, +2.515, +2.546
+     u_fabric               -0.000
+     own cells              +0.200
+   RESPIN POWER tsf_top: base 341.4139 mW, respin 341.4242 mW, difference +10.30 uW, ...
+
+(Excerpts of ``build/targets/power_respin/table.txt`` and
+``build/targets/power_respin_top/table.txt``; the second table's parts are
+folded into one line here.) On the same activity the changed slice draws
+2.5 uW more than the base and the changed block 10.3 uW more, against 2.7
+and 10.9 uW on release 1.0.1's layouts. The largest single difference in
+each slice is the clock buffer ``clkbuf_leaf_42__12159_`` (+0.567 uW), whose
+load the re-extraction around the change moved; the change's own gates and
+flops draw 0.007 uW in the block. Sign-off's figures for the respin (59.5 mW
+at the slice, 272.2 mW for the block, against 56.2 and 258.9 mW) again come
+from the respin runs' longer workload window (section Cause).
+
 Bad inputs
 ----------
 

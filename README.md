@@ -206,16 +206,14 @@ and Python 3.
   no stock list and does not judge how many markers of a stock rule a
   window holds. The whole sign-offs of `fifth_pass` drew their default
   windows on the new layouts and passed.
-* The respin's same-activity power (respin specification, Power) was
-  measured on release 1.0.1's layouts and not again on the new ones: the
-  changed slice 2.7 uW above the base (run `power_respin_1`) and the whole
-  block 10.90 uW above it on the respin's workload vectors (runs
-  `power_respin_top_1` and `power_respin_top_2`, commit 2f01ce0;
-  `runs/respin_power.rst`). Neither `make power-respin` nor
-  `make power-respin-top` is part of `make signoff`, because each
-  gate-level build takes over an hour. Sign-off's respin power figures
-  (59.5 mW at the slice, 272.2 mW for the block) come from the respin
-  runs' longer workload window.
+* The respin's same-activity power (respin specification, Power) is not
+  part of `make signoff`, because each gate-level build takes about an hour.
+  Run `power_respin_2` made `make power-respin` and `make power-respin-top`
+  by hand on the layouts of f67f296: the changed slice draws 2.5 uW and the
+  changed block 10.3 uW more than the base on the same activity, of which
+  the change's own gates and flops draw 0.007 uW (`runs/respin_power.rst`).
+  Sign-off's respin power figures (59.5 mW at the slice, 272.2 mW for the
+  block) come from the respin runs' longer workload window.
 * The reference model and the design differ in two corners that no case
   reaches, found by reading the model against the RTL. The model ignores
   ingress beats before period 1, while the design takes them from port
