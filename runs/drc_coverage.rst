@@ -64,6 +64,63 @@ Windows not drawn before, per draw in seed order from the default
     tsf_fabric  36 18  5  2  7  0  3  3  2  2  3  0  1  1
     tsf_top    319 211 158 148 109 98 88 69 51 43 41 33 32 33 21 18 15 12 10 13 10
 
+On the layouts of f67f296
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every level was laid out again at commit f67f296 (run ``fifth_pass``), so
+the draws above describe release 1.0.1's layouts. Run ``drc_coverage_4``
+drew the partitions' seeds 1 to 13 again with ``make drc-coverage-tsf_slice``
+(three draws side by side on 3 cores each) and ``make
+drc-coverage-tsf_fabric`` (4 cores), on the layouts of ``fifth_pass`` (DEF
+SHA-256 ``4efa3a5817a9`` and ``922ce415e072``); the default draws are those
+of the whole sign-offs of ``fifth_pass``. Its records are in
+``runs/drc/f67f296/``. The top and the changed levels were not drawn beyond
+their default windows on these layouts.
+
+================  ==================  ======================  ========================
+Level             Draws               Windows covered         Markers beyond the
+                                                              stock rules
+================  ==================  ======================  ========================
+tsf_slice         default, 1 to 13    208 of 324 (64.2%)      0 in every draw
+tsf_fabric        default, 1 to 13    82 of 115 (71.3%)       0 in every draw
+================  ==================  ======================  ========================
+
+Windows not drawn before, per draw in seed order from the default::
+
+    tsf_slice   65 41 23 18 14 10  5  9  6  2  3  2  3  7
+    tsf_fabric  36 17  5  4  7  0  2  3  2  2  2  0  1  1
+
+Both targets fail under 95%, as on the earlier layouts, for the reason below.
+The stand-in below ran on these layouts too, as run ``drc_undrawn_2``
+(``make drc-undrawn-tsf_slice`` on 8 jobs, ``make drc-undrawn-tsf_fabric``
+on 4, records in ``runs/drc/f67f296/``)::
+
+    tsf_slice: 116 undrawn and 24 drawn windows, 4 to 74 s a window
+    rule                       drawn  (windows)  undrawn  (windows)
+    (unnamed)                    105         19       20         10
+    ACTIVE.LUP.1                   8          4        0          0
+    LIG.LISD.S.7LIG.LISD.S.7      40          6       28          4
+    LIG.S.4-5                     93         18       15          9
+    M4.S.3                         6          3        0          0
+    M4.S.5                       304         20       24          8
+    M5.S.5                        72         11       20          5
+    V0.S.1                        42         16       10          6
+    V2.M3.AUX.2                   12         12       12         12
+    V4.M5.AUX.2                   26         13       98         49
+    V5.M6.AUX.2                   28         17      185         92
+    no rule is broken in the undrawn windows that the drawn ones do not break too
+
+The fabric's run did not end. Its first pass, with the 2 um halo, ran the
+deck on 33 undrawn and 21 drawn windows (4 to 70 s a window), and at least
+one undrawn window, window 72, showed a rule that no drawn window broke, so
+the script ran that window again with the 32 um halo. That run was still in
+the deck's M3 rules after 42 minutes (against 356 s for window 109 in
+``drc_undrawn_1``) and was stopped, so the fabric has no result of the
+stand-in on these layouts, and which rule window 72 showed is not known:
+the wide run writes its report where the narrow one stood. Until it is run
+to its end, the fabric's undrawn windows on these layouts stand unchecked,
+and it is a listed miss.
+
 What is not reached
 -------------------
 

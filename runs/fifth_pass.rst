@@ -163,8 +163,10 @@ and the reset check passes on both changed levels.
 Not run in this pass
 --------------------
 
-The further DRC draws beyond sign-off's default windows and the flow's own
-deck on the undrawn windows (``runs/drc_coverage.rst``) were made on release
-1.0.1's layouts and were not drawn again on these. The same-activity power
+The further DRC draws beyond sign-off's default windows were made again on
+these layouts at the partitions (runs ``drc_coverage_4`` and
+``drc_undrawn_2``, ``runs/drc_coverage.rst``), but not at the top or the
+changed levels, whose further draws stand on release 1.0.1's layouts; the
+fabric's run of the stand-in on its undrawn windows did not end. The same-activity power
 of the respin was measured again on these layouts (run ``power_respin_2``,
 ``runs/respin_power.rst``).

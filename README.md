@@ -191,21 +191,25 @@ and Python 3.
   route at 55.8% first; the stitch by clock gate and a placement repair to
   5 ps of setup margin brought it back to 52.7%, with less setup to spare
   (`runs/fifth_pass.rst`).
-* DRC beyond the default windows was drawn on release 1.0.1's layouts and
-  not again on the layouts of f67f296 (`runs/drc_coverage.rst`). There the
-  top had 96.3% of its windows drawn in twenty-one draws (run
-  `drc_coverage_3`, commit 2f01ce0), the slice 64.8% in fourteen, the
-  fabric 72.2% in fourteen (run `drc_coverage_2`, commit 643c18f), and each
-  changed level 33% in two, with no marker beyond the stock rules. Sign-off's
-  draws favour windows with standard cells, so the partitions' macro and
-  sparse windows are drawn seldom or never, and `make drc-coverage-tsf_slice`
-  and `make drc-coverage-tsf_fabric` fail. In their place stood our own
-  check, not sign-off's: the flow's DRC deck on each undrawn window and on
-  drawn windows beside them found no rule broken there that the drawn
-  windows do not break too (run `drc_undrawn_1`, commit 64280ba). It knows
-  no stock list and does not judge how many markers of a stock rule a
-  window holds. The whole sign-offs of `fifth_pass` drew their default
-  windows on the new layouts and passed.
+* DRC beyond the default windows reaches 95% at no level on the layouts of
+  f67f296 (`runs/drc_coverage.rst`). Run `drc_coverage_4` drew the
+  partitions' seeds 1 to 13 again on them: the slice has 64.2% of its
+  windows drawn in fourteen draws and the fabric 71.3%, with no marker
+  beyond the stock rules, so `make drc-coverage-tsf_slice` and
+  `make drc-coverage-tsf_fabric` fail. Sign-off's draws favour windows with
+  standard cells, so the partitions' macro and sparse windows are drawn
+  seldom or never. In their place stands our own check, not sign-off's: the
+  flow's DRC deck on each undrawn window and on drawn windows beside them
+  finds no rule broken in the slice's undrawn windows that its drawn ones
+  do not break too (run `drc_undrawn_2`). At the fabric that run did not
+  end: window 72 showed a rule that no drawn window broke, and its rerun
+  with the wide halo was stopped after 42 minutes, so the fabric's
+  undrawn windows on these layouts are unchecked, a listed miss (on
+  release 1.0.1's layouts the check passed, run `drc_undrawn_1`).
+  It knows no stock list and does not judge how many markers of a stock
+  rule a window holds. The top and the changed levels were not drawn beyond
+  their default windows on these layouts (about 1 h a draw at the top); on
+  release 1.0.1's layouts the top had reached 96.3% (run `drc_coverage_3`).
 * The respin's same-activity power (respin specification, Power) is not
   part of `make signoff`, because each gate-level build takes about an hour.
   Run `power_respin_2` made `make power-respin` and `make power-respin-top`
