@@ -298,10 +298,15 @@ File                           Made from
 A layout change adds the same record to its ``eco.json`` when it ends: the
 start database, the change and hold scripts, the flow's common script and
 settings, the constraints, the wiring check hook and, at the top, the
-partitions' views of the same revision. Inputs inside the project are named
-by their path there, and ``make handoff`` fails when one of them differs from
-the file at the commit that the folder was packed from. A view made from a
-script with local changes therefore cannot be handed over. The base's layouts
+partitions' views of the same revision. Inputs that the project commits are
+named by their path in it, and ``make handoff`` fails when one of them differs
+from the file at the commit that the folder was packed from, or when an input
+inside the checkout is neither committed nor ignored by it. A view made from a
+script with local changes therefore cannot be handed over. Built files, such
+as the routed databases, parasitics, DEF files, GDS and the partitions'
+views, are named by their full path, whether the build folder stands inside
+the checkout or is a link to a folder elsewhere: no commit holds them, and
+their sums stand as recorded. The base's layouts
 were made by the whole flow over many stages, so their list is every file
 that the flow reads. Their sums are taken when the folder is packed and show
 the files of that commit. That the layouts are current with those files rests

@@ -46,6 +46,7 @@ LANES = [
     ],
     [
         ("model-tests", "python3 -m pytest -q -p no:cacheprovider model/test_tsf_model.py"),
+        ("handoff-manifest-tests", "python3 -m pytest -q -p no:cacheprovider tests/handoff/test_handoff.py"),
         ("fabric-bench", "make -s fabric-bench"),
         ("fabric-bench-rejects-bad-input", "make -s fabric-bench-bad"),
         ("bench-rejects-bad-input", "make -s bench-bad"),

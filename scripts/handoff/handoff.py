@@ -3,6 +3,7 @@
 
 import argparse
 import datetime
+import functools
 import hashlib
 import json
 import os
@@ -57,13 +58,28 @@ def sha256_of(path):
     return digest.hexdigest()
 
 
-# Inputs are named by their path in the project where they stand in it, so that
-# a view can be traced to committed files, and by their full path elsewhere.
+# Inputs are named by their path in the project where they stand in it and the
+# project does not ignore them, so that a view can be traced to committed files.
+# Files that the project ignores, such as the build folder's databases and views
+# when that folder is inside the checkout, and files elsewhere are named by their
+# full path: no commit holds them.
+@functools.lru_cache(maxsize=None)
+def ignored_by_project(name, project):
+    result = subprocess.run(["git", "-C", project, "--no-optional-locks", "check-ignore", "-q", "--", name],
+                            capture_output=True, text=True)
+    if result.returncode not in (0, 1):
+        raise SystemExit(f"handoff: cannot ask git whether {name} is ignored in {project}: "
+                         f"{result.stderr.strip() or f'exit {result.returncode}'}")
+    return result.returncode == 0
+
+
 def input_name(path, project):
     real = os.path.realpath(path)
     root = os.path.realpath(project)
     if real.startswith(root + os.sep):
-        return os.path.relpath(real, root)
+        name = os.path.relpath(real, root)
+        if not ignored_by_project(name, root):
+            return name
     return os.path.abspath(path)
 
 
@@ -235,8 +251,9 @@ def write_readme(folder, manifest):
                                subsequent_indent="  ", break_on_hyphens=False)
     lines += [""] + paragraph(f"``{MANIFEST}`` lists every other file of this folder with its size and "
                               "SHA-256, the scripts and inputs that made it with theirs, and the runs that "
-                              "the files come from. Inputs inside the project are named by their path there "
-                              "and are those of the commit above.")
+                              "the files come from. Inputs that the project commits are named by their path "
+                              "there and are those of the commit above; built files, such as the routed "
+                              "databases and views, are named by their full path.")
     with open(os.path.join(folder, README), "w") as stream:
         stream.write("\n".join(lines))
 
@@ -284,6 +301,13 @@ def pack(arguments):
             raise SystemExit(f"handoff: the layout change record {path} holds no input hashes, "
                              f"so the layout change of {level} must be made again")
 
+    # Inputs are named and summed, and the commit read, before any file is written,
+    # so that a project which is no checkout stops the packing with no folder made.
+    inputs = {}
+    input_names = {destination: hash_inputs(made_from[destination], arguments.project, inputs)
+                   for destination in destinations if destination in made_from}
+    commit = commit_of(arguments.project)
+
     folder = os.path.abspath(arguments.out)
     if os.path.exists(folder):
         if os.listdir(folder) and not os.path.isfile(os.path.join(folder, MANIFEST)):
@@ -299,21 +323,20 @@ def pack(arguments):
         digest = copy_hashed(source, copy)
         entries.append({"path": destination, "bytes": os.path.getsize(copy), "sha256": digest,
                         "source": os.path.abspath(source)})
-    inputs = {}
     for entry in entries:
-        if entry["path"] in made_from:
-            entry["made_from"] = hash_inputs(made_from[entry["path"]], arguments.project, inputs)
+        if entry["path"] in input_names:
+            entry["made_from"] = input_names[entry["path"]]
 
     manifest = {"design": "Neepawa-TSF", "revision": arguments.revision,
-                "written": utc(datetime.datetime.now().timestamp()), "commit": commit_of(arguments.project)}
+                "written": utc(datetime.datetime.now().timestamp()), "commit": commit}
     if arguments.checkout and os.path.realpath(arguments.checkout) != os.path.realpath(arguments.project):
         manifest["layout_commit"] = commit_of(arguments.checkout)
     changed = {line[3:].split(" -> ")[-1] for line in manifest["commit"]["changed_paths"]}
     project = os.path.realpath(arguments.project)
     for entry in entries:
         source = os.path.realpath(entry["source"])
-        if source.startswith(project + os.sep):
-            name = os.path.relpath(source, project)
+        name = input_name(source, project)
+        if not os.path.isabs(name):
             entry["changed_since_commit"] = name in changed or any(name.startswith(path) for path in changed
                                                                    if path.endswith("/"))
 

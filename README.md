@@ -112,7 +112,10 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the lock comparison, the reference model's unit tests, the check
+It runs the lock comparison, the reference model's unit tests, the
+hand-off manifest's unit tests (packing and checking with the build folder
+inside the checkout and linked from elsewhere, and the rejection of a
+changed or uncommitted input), the check
 that the vectors are current, the fabric's partition bench and the top-level
 bench's rejection of a broken copy of the RTL, the respin's patched bench,
 the rejection of bad inputs by the spare check and the XOR, the function
