@@ -17,7 +17,9 @@ respin of two changes (`doc/respin.rst`).
 **Status: every level of both revisions is signed off with the release bars
 on the layouts of commit f67f296 (run `fifth_pass`): the base's three levels
 and the respin's two changed levels (the fabric is the base's). The commits
-after f67f296 change only records and documents.**
+after f67f296 change no layout input: records, documents, and at b5fa86a
+the hand-off's packing script. Run `clean_checkout_1`, one `make signoff` in
+a fresh clone of b5fa86a, ended with exit 0.**
 
 After release 1.0.1 two faults changed what was laid out. In period B − 1 the placement counted a new-page cell that it
 was about to drop as on its way to its slot, so a slot that changed owner
@@ -39,6 +41,15 @@ the ring chains' scan ports for hold; the worst is the fabric's
 `scan_in[1]`, 16.9 ps at the fast corner. No script of an ECO or metal
 change was retired: the respin's two layout changes run unchanged on the
 new base, and no other ECO stage exists.
+
+Run `clean_checkout_1` (`runs/clean_checkout_1.rst`) is `make signoff`
+once in a fresh clone of b5fa86a, with the build folder a plain folder
+inside the checkout and the machine's own home folder: it ended with exit 0
+after 3 h 26 min, on the same DEF files as `fifth_pass`, with the same
+verdicts and figures but for the lock, which no fresh clone holds, and one
+mutant of the changed top (below), and the hand-off of both revisions
+passed its manifest checks. At commit 0b904f4 the
+same target stopped in the hand-off with 19 faults.
 
 Run `fifth_pass` is not a release run. It was made stage by stage in a
 working checkout, not as one `make signoff` in a fresh clone, and its build
@@ -103,7 +114,7 @@ The respin (`doc/respin.rst`, `eco/README.rst`), from the same run
 | Equivalence with the patched RTL | proved | slice in two legs (patched RTL to its synthesis, that to the changed slice), top in one job; the base's netlists against the patched RTL not proved, as they must not be | `make respin-equiv`, `respin-equiv-bad` |
 | Respin sign-off verdict | SIGNOFF PASS at each changed level | slice PASS (30 checks), top PASS (31 checks, levels included); both with `--release`; the fabric is the base's | whole sign-offs in `fifth_pass` |
 | Respin timing | as the base | slice setup +6.4 ps, hold +10.4 ps; top setup +27.3 ps, hold +20.6 ps; static drop 0.82% (slice) and 1.76% (top); power 59.5 mW (slice), 272.2 mW (block), from longer workload runs than the base's (respin specification, Power) | same |
-| Respin mutants | 26 of 30, 14 of 20 control | slice 29 and 19, top 29 and 17 | same |
+| Respin mutants | 26 of 30, 14 of 20 control | slice 29 and 19, top 29 and 17 (28 and 17 in `clean_checkout_1`) | same |
 | Flat timing of the respin | both modes, both corners | setup +18.1 ps (the top's change), hold +9.1 ps in `func` and +11.1 ps in `shift`; `tb_switch` fan-out +198.3 / +131.0 ps; flag paths +268.6 / +44.0 ps | `make check-flat-timing-respin` in `fifth_pass` |
 
 ## Building and testing
@@ -236,6 +247,11 @@ and Python 3.
   boundary or bound into the calendar macro's model showed the outcome, but
   sign-off's design check refuses a bench that reaches inside the design, so
   these stay survivors (`tb/README.rst`, What the bench does not cover).
+* The changed top's mutant draw caught 28 of 30 in run `clean_checkout_1`
+  against 29 in `fifth_pass`, on the same RTL and the same draw: mutant 1,
+  the reset value of `switch_prev` in `u_slice2`'s ingress inverted,
+  survived in `clean_checkout_1` and was caught in `fifth_pass`. The cause
+  was not found; the bar is 26. No case was added for it.
 * Mutants found two pieces of logic that serve no function that we can
   find: the clear term of the slice placement's `pointer_taken`, and the
   `access_busy` term in the fabric crossbar's clock-gate enables. The RTL is
@@ -253,6 +269,11 @@ and Python 3.
   (`doc/integration.rst`).
 * The input sums of the base layouts in the hand-off manifests are taken
   when the hand-off is packed, not when the layouts were made.
+* `make final` writes the layout pictures `runs/<level>_route.png` again,
+  and the picture writer stamps its time into each, so a checkout that has
+  built shows them as changed: a hand-off packed there says "with local
+  changes" and lists the three pictures, though none is an input of any
+  packed file.
 * Cell counts are well over the plan's estimates at the slice (30,928 against
   21,000 at CONTEXTS = 32, the nearest of 32 to 64), and under them at the
   fabric and top. Nothing was padded or cut (specification, Sizes).
