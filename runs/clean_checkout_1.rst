@@ -73,6 +73,12 @@ idle power (10.18%, 11.90%, 10.78%), and the hand-off of both revisions:
 * ``build/handoff/respin``: 44 files, every SHA-256 as listed, 83 inputs
   compared with the commit, 25 built inputs named by their full path.
 
+After the run, ``make handoff-check-bad`` in the same clone held the
+hand-off's checks to their bad inputs (a file changed, added or removed, an
+input script's sum that is not the commit's, a port that does not exist, a
+missing input and a change record without input sums): each of the seven
+failed, as it must.
+
 Both manifests say "with local changes". The changed paths are the three
 layout pictures ``runs/<level>_route.png``, which ``make final`` writes
 again with a new time stamp; no packed file is made from them (README,

@@ -135,8 +135,9 @@ level, synthesis and placement of every level (spare groups included), the
 equivalence proof of the placed slice, the floorplan check (and its
 rejection of a bad placement), and early sign-off of every level.
 `scripts/ci_checks.py` runs the checks in four lanes side by side, each
-with its cores pinned, and the whole set took 9 minutes on this machine's
-15 cores (536 s for `.ci/run` on a fresh clone of c239c37 with an empty home folder). Other targets:
+with its cores pinned, and the whole set of 22 checks took 14 minutes on
+this machine's 15 cores (837 s for `.ci/run` on a fresh clone of d5c0707
+with an empty home folder). Other targets:
 
 | Target | What it does |
 | --- | --- |
